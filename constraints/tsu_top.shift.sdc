@@ -1,0 +1,17 @@
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+# shift mode selects the scan inputs and opens every clock gate
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] tsu_top.common.sdc]
+
+# scan ports
+set_input_delay {*}$clk_edge -max 2500 $clk_scan_in
+set_input_delay {*}$clk_edge -min 0 $clk_scan_in
+set_output_delay {*}$clk_edge -max 2500 $clk_scan_out
+set_output_delay {*}$clk_edge -min 0 $clk_scan_out
+set_input_delay {*}$ring_edge -max 2500 $ring_scan_in
+set_input_delay {*}$ring_edge -min 0 $ring_scan_in
+set_output_delay {*}$ring_edge -max 2500 $ring_scan_out
+set_output_delay {*}$ring_edge -min 0 $ring_scan_out

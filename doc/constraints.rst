@@ -1,0 +1,144 @@
+Timing constraints
+==================
+
+Each level is constrained in two modes, func and shift, by one SDC per mode in
+``constraints/``. Both modes of a level source a common file that holds the
+uncertainty, derates, drivers, loads, port budgets and exceptions. Times are in
+ps and capacitances in fF, the units of the ASAP7 Liberty files.
+
+Clocks and modes
+----------------
+
+======== ========== ============ ============= ================================
+Clock    Port       func (ps)    shift (ps)    Relation
+======== ========== ============ ============= ================================
+clk      clk        889          10000         asynchronous to ring_clk
+ring_clk ring_clk   5000         10000         asynchronous to clk
+======== ========== ============ ============= ================================
+
+``scan_en`` is held at 0 by case analysis in func and at 1 in shift. Every
+clock has 27 ps of setup and 8 ps of hold uncertainty in both modes. Cell and
+net delays are derated by 0.95 early and 1.05 late. Every input is driven by
+BUFx2_ASAP7_75t_R and every output carries 4 fF.
+
+Port delays count from the mean clock arrival at the level's own registers
+(``at_mean_arrival`` of the sign-off tool's SDC helper). Before the clock tree
+is built this is the ideal clock edge. A negative minimum input delay means
+that data may arrive that long before the mean edge, and a negative minimum
+output delay of ``-d`` requires the data to leave at least ``d`` after it.
+
+Exceptions
+----------
+
+Both resets are asynchronous at the pin and enter two-flop synchronizers
+(``rst_n`` in both domains). Each reset port has an input delay of 0, a
+``set_max_delay`` of 889 ps with ``-ignore_clock_latency`` and no hold check.
+
+Register accesses cross between clk and ring_clk by a request and acknowledge
+handshake through two-flop synchronizers, with the data held stable in the
+sending domain. Every path between the two clocks is bounded by a
+``set_max_delay`` of one core cycle (889 ps) with ``-ignore_clock_latency``,
+and its hold check is removed. The bound applies in shift mode as well.
+
+There is no multicycle path and no false path inside one clock.
+
+Top budgets
+-----------
+
+The top budgets are the specification's and are locked in the sign-off
+limits. The minimum delays are 0, so hold is counted against the mean arrival.
+
+======================================== ====== ======== ========
+Ports                                    Dir    Clock    Max (ps)
+======================================== ====== ======== ========
+lkup_*                                   in     clk      400
+mem_rd_data                              in     clk      485
+mem_rd_en, mem_rd_addr, mem_wr_*         out    clk      355
+res_*                                    out    clk      445
+upd_valid, upd_data                      in     clk      320
+upd_ready                                out    clk      320
+ring_in_*                                in     ring_clk 2500
+ring_out_*                               out    ring_clk 2500
+scan_in, scan_out, clk chains, func      in/out clk      200
+scan_in, scan_out, ring_clk chains, func in/out ring_clk 1250
+scan_in, scan_out, shift                 in/out both     2500
+======================================== ====== ======== ========
+
+Top chains ``21t + 20`` and 180 shift on ring_clk and the rest on clk. The scan
+budgets are the project's. In shift a quarter of the 10 ns period is left to the
+tester on each side, and half of the period remains for the route between the
+top port and the tile pin. In func the scan ports are timed as well, because the
+timer does not apply the Liberty conditions that disable the SI checks while
+SE is low. There the 200 ps budget leaves 385 ps for the route into a tile and
+385 ps for the route out, given the tile budgets below.
+
+Tile budgets
+------------
+
+The tile budgets are the project's own. They are derived from the top budgets
+with the allowances below, which come from the floorplan and the clock plan.
+
+========= ===== ==========================================================================
+Allowance Value Basis
+========= ===== ==========================================================================
+A         30 ps Top port buffer in the 4 um port strip and the wire to the tile pin, at SS
+S         15 ps Tile registers against the mean of the top registers, at every corner
+K         20 ps Key-chain registers of adjacent tiles, at every corner
+C         10 ps Wire across a channel of at most 12 um between tiles
+========= ===== ==========================================================================
+
+================================ ====== ======== ======== ======== ===============================
+Ports                            Dir    Clock    Max (ps) Min (ps) Derivation
+================================ ====== ======== ======== ======== ===============================
+mem_rd_data                      in     clk      530      -15      485 + A + S, and 0 - S
+mem_rd_en, mem_rd_addr, mem_wr_* out    clk      400      -15      355 + A + S, and 0 - S
+kin_*                            in     clk      445      -15      tile 0: 400 + A + S, and 0 - S
+kout_*                           out    clk      474      -5       889 - (445 - K - C), and 15 - K
+wr_*                             in     clk      445      -15      half a cycle, and 0 - S
+seg_id                           in     clk      222      0        a quarter cycle
+ring_in_*                        in     ring_clk 2500     -15      half the ring period
+ring_out_*                       out    ring_clk 2500     -5       half the ring period
+scan_in, scan_out [19:0], func   in/out clk      600      -15 / -5 see Scan below
+scan_in, scan_out [20], func     in/out ring_clk 2500     -15 / -5 half the ring period
+scan_in, scan_out, shift         in/out both     5000     -15 / -5 half the shift period
+rst_n, ring_rst_n                in     own      0                 asynchronous, bounded to 889
+================================ ====== ======== ======== ======== ===============================
+
+Stage memory. Read data reaches the top port 485 ps after the top mean edge,
+passes the top input buffer (A) and is captured by tile registers whose clock
+may arrive up to S before that mean. At the fast end, data may leave the top
+port at the edge and reach a tile register clocked S late, so hold is repaired
+inside the tile against -15 ps. The outputs are derived the same way.
+
+Key chain. Tile 0 takes ``lkup_*`` at 400 ps through the top input buffers,
+which gives 445 ps. Every other tile takes the previous tile's ``kout_*``
+across a channel. For that hop to fit the same 445 ps, with the launching tile
+up to K late and the channel wire C, ``kout_*`` must be valid 415 ps after its
+own edge, so its output delay is 474 ps. For hold, ``kout_*`` must change no
+earlier than 5 ps after its edge, which with K gives the -15 ps that ``kin_*``
+already carries for tile 0.
+
+Write distribution. The top's write-distribution stage registers drive ``wr_*``
+along the north strip into the tile's north-edge input registers. The cycle is
+shared equally, so the tile takes half and the top's register-to-pin path the
+other half.
+
+Segment number. ``seg_id`` is tied at the top, so any budget holds there. It
+also reaches the ring node, where its budget counts against the 889 ps crossing
+bound, so it gets a quarter cycle.
+
+Register ring. Each ring hop is a node-to-node register path on ring_clk, and
+the ring period is shared equally between the two ends of a hop.
+
+Scan. In func the tile keeps 262 ps for the path from ``scan_in`` to the first
+flop and from the last flop to ``scan_out``, which leaves most of the cycle to
+the top route (see Top budgets). In shift both sides get half of the period.
+
+Use in the flow
+---------------
+
+The placement stages read the func SDC and then free ``scan_en`` of its case
+analysis. Held at a constant, the net of about 4,400 scan-enable loads is left
+alone by ``repair_design``. Freed, it is buffered like any other net, while its
+paths stay unconstrained because the port has no input delay. The SI paths are
+timed in either case, because the timer ignores the Liberty conditions on them.

@@ -1,0 +1,10 @@
+set_thread_count $::env(THREADS)
+read_db $::env(STAGE_INPUT)
+source $::env(FLOW_SCRIPTS)/timing_setup.tcl
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+source $::env(FLOW_SCRIPTS)/report_timing.tcl
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,11 @@
+set_thread_count $::env(THREADS)
+read_db $::env(STAGE_INPUT)
+source $::env(FLOW_SCRIPTS)/timing_setup.tcl
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+estimate_parasitics -placement
+repair_design
+
+source $::env(FLOW_SCRIPTS)/report_timing.tcl
+write_db $::env(STAGE_OUTPUT)
