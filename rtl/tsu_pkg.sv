@@ -7,7 +7,7 @@ package tsu_pkg;
   localparam int SEGMENT_BITS = 3;
 
   // index function; planned 96, accepted 64 to 128
-  localparam int INDEX_BITS = 96;
+  localparam int INDEX_BITS = 128;
   localparam int BUCKET_BITS = 11;
 
   // bucket and way layout
