@@ -1,0 +1,1797 @@
+module tsu_tb;
+
+  import tsu_pkg::*;
+  import tsu_ref_model_pkg::*;
+  import tsu_tb_pkg::*;
+
+  localparam int RING_TIMEOUT = 400;
+  localparam int MAX_ERRORS = 25;
+  localparam int REQUIRED = 0;
+  localparam int OPTIONAL = 1;
+  localparam int UNKNOWN = 2;
+  localparam int DROPPED = 3;
+
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 0.889;
+  int error_total = 0;
+  bit verbose = 0;
+
+  logic clk = 0;
+  logic ring_clk = 0;
+  logic rst_n = 0;
+  logic ring_rst_n = 0;
+
+  logic lkup_valid = 0;
+  logic [KEY_BITS-1:0] lkup_key = '0;
+  logic [META_BITS-1:0] lkup_meta = '0;
+  logic res_valid;
+  logic res_hit;
+  logic [ACTION_BITS-1:0] res_action;
+  logic [SEGMENT_BITS-1:0] res_segment;
+  logic [META_BITS-1:0] res_meta;
+  logic upd_valid = 0;
+  logic [UPDATE_BITS-1:0] upd_data = '0;
+  logic upd_ready;
+  logic [SEGMENTS-1:0] mem_rd_en;
+  logic [SEGMENTS*BUCKET_BITS-1:0] mem_rd_addr;
+  logic [SEGMENTS*BUCKET_DATA_BITS-1:0] mem_rd_data;
+  logic [SEGMENTS*WAYS-1:0] mem_wr_en;
+  logic [SEGMENTS*BUCKET_BITS-1:0] mem_wr_addr;
+  logic [SEGMENTS*WAY_BITS-1:0] mem_wr_data;
+  logic ring_in_valid = 0;
+  logic [RING_BITS-1:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [RING_BITS-1:0] ring_out_data;
+  logic scan_en = 0;
+  logic [TOP_CHAINS-1:0] scan_in = '0;
+  logic [TOP_CHAINS-1:0] scan_out;
+
+  tsu_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .lkup_valid     (lkup_valid),
+    .lkup_key       (lkup_key),
+    .lkup_meta      (lkup_meta),
+    .res_valid      (res_valid),
+    .res_hit        (res_hit),
+    .res_action     (res_action),
+    .res_segment    (res_segment),
+    .res_meta       (res_meta),
+    .upd_valid      (upd_valid),
+    .upd_data       (upd_data),
+    .upd_ready      (upd_ready),
+    .mem_rd_en      (mem_rd_en),
+    .mem_rd_addr    (mem_rd_addr),
+    .mem_rd_data    (mem_rd_data),
+    .mem_wr_en      (mem_wr_en),
+    .mem_wr_addr    (mem_wr_addr),
+    .mem_wr_data    (mem_wr_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  logic memory_writes_on = 0;
+
+  tsu_stage_memory u_memory (
+    .clk       (clk),
+    .writes_on (memory_writes_on),
+    .rd_en     (mem_rd_en),
+    .rd_addr   (mem_rd_addr),
+    .rd_data   (mem_rd_data),
+    .wr_en     (mem_wr_en),
+    .wr_addr   (mem_wr_addr),
+    .wr_data   (mem_wr_data)
+  );
+
+  tsu_ref_model model;
+  tsu_random random;
+  tsu_table_manager manager;
+  bit started = 0;
+
+  function automatic void fail(string text);
+    error_total++;
+    $display("BENCH FAIL [%0t ns, edge %0d] %s", $realtime, edge_now, text);
+    if (error_total >= MAX_ERRORS) begin
+      $display("BENCH FAIL stopping after %0d errors", error_total);
+      $finish;
+    end
+  endfunction
+
+  // clocks
+
+  initial begin
+    longint period_ps;
+    int ring_phase_ps;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.889;
+    verbose = $test$plusargs("verbose");
+    random = new(longint'(seed));
+    model = new();
+    manager = new(model, random);
+    started = 1;
+    period_ps = longint'(period_ns * 1000.0 + 0.5);
+    ring_phase_ps = 137 + (seed * 1709) % 4700;
+    fork
+      forever begin
+        #(real'(period_ps - period_ps / 2) / 1000.0) clk = 1;
+        #(real'(period_ps / 2) / 1000.0) clk = 0;
+      end
+      begin
+        #(real'(ring_phase_ps) / 1000.0);
+        forever begin
+          ring_clk = 1;
+          #2.5 ring_clk = 0;
+          #2.5;
+        end
+      end
+    join
+  end
+
+  initial begin
+    #200000;
+    fail("watchdog: the run did not finish in 200 us");
+    $finish;
+  end
+
+  // resets, in edges of the clock they belong to
+
+  longint edge_now = 0;
+  longint core_assert_edge = 1;
+  longint core_release_edge = FAR;
+  longint judge_from = 6;
+  longint ring_edge_now = 0;
+  longint ring_assert_edge = 1;
+  longint ring_release_edge = FAR;
+
+  // internal resets follow the port by two or three cycles, so these windows give one spare
+  function automatic bit core_reset_acted(longint cycle);
+    return cycle >= core_assert_edge + 5 && cycle <= core_release_edge + 1;
+  endfunction
+
+  function automatic bit core_settling(longint cycle);
+    return (cycle >= core_assert_edge && cycle < core_assert_edge + 5)
+           || (cycle >= core_release_edge && cycle <= core_release_edge + 4);
+  endfunction
+
+  function automatic bit ring_reset_acted(longint cycle);
+    return cycle >= ring_assert_edge + 4 && cycle <= ring_release_edge + 1;
+  endfunction
+
+  task automatic assert_core_reset();
+    @(negedge clk);
+    #0.05;
+    rst_n = 0;
+    core_assert_edge = edge_now;
+    core_release_edge = FAR;
+    for (int i = 0; i < 64; i++)
+      if (inflight[i].present && inflight[i].state != DROPPED)
+        inflight[i].state = OPTIONAL;
+  endtask
+
+  task automatic release_core_reset();
+    @(negedge clk);
+    #0.05;
+    rst_n = 1;
+    core_release_edge = edge_now;
+  endtask
+
+  task automatic assert_ring_reset();
+    @(negedge ring_clk);
+    #0.05;
+    ring_rst_n = 0;
+    ring_assert_edge = ring_edge_now;
+    ring_release_edge = FAR;
+  endtask
+
+  task automatic release_ring_reset();
+    @(negedge ring_clk);
+    #0.05;
+    ring_rst_n = 1;
+    ring_release_edge = ring_edge_now;
+  endtask
+
+  // lookups in flight, by the edge that took them
+
+  typedef struct {
+    bit present;
+    bit resolved;
+    longint cycle;
+    key_t key;
+    logic [META_BITS-1:0] meta;
+    int state;
+  } lookup_record_t;
+
+  lookup_record_t inflight [64];
+  int lookup_percent = 0;
+  int focus_percent = 0;
+  key_t focus_keys [$];
+  key_t lookup_queue [$];
+  longint results_seen = 0;
+  longint longest_latency = 0;
+
+  longint hits_by_segment [SEGMENTS];
+
+  // keys whose result must not change while stable_on is set
+  bit stable_on = 0;
+  key_t stable_keys [$];
+  lookup_result_t stable_results [$];
+
+  int unlisted_tile [] = '{8'h2c, 8'h2f, 8'h34, 8'h37, 8'h39, 8'h3f, 8'h80, 8'hff};
+  int unlisted_top [] = '{8'h07, 8'h08, 8'h10, 8'h3f, 8'hff};
+
+  // results of one key, each change recorded once
+  key_t trace_key = '0;
+  bit trace_on = 0;
+  lookup_result_t trace [$];
+
+  // configuration writes in flight: either value may be in use at the tile
+  logic [INDEX_BITS-1:0] old_select [SEGMENTS][BUCKET_BITS];
+  key_t old_key_mask [SEGMENTS];
+  longint lenient_until [SEGMENTS];
+
+  function automatic bucket_t old_bucket(int tile, key_t key);
+    key_t masked;
+    bucket_t bucket;
+    masked = key & old_key_mask[tile];
+    for (int i = 0; i < BUCKET_BITS; i++)
+      bucket[i] = ^(masked[INDEX_BITS-1:0] & old_select[tile][i]);
+    return bucket;
+  endfunction
+
+  // update messages waiting to be offered
+
+  typedef struct {
+    update_t message;
+    int gap;
+  } queued_update_t;
+
+  queued_update_t update_queue [$];
+  bit update_offered = 0;
+  int update_gap_left = 0;
+  bit stream_updates = 0;
+  int stream_group_size = 8;
+  int stream_delete_percent = 0;
+  int stream_fresh_percent = 20;
+  int stream_gap_percent = 0;
+  update_t sent_log [$];
+  int sent_entry [$];
+  int complete_mark = 0;
+
+  // a write that asserts rst_n as it lands
+  bit reset_on_write = 0;
+  int reset_write_tile = 0;
+
+  function automatic void queue_update(update_t message, int gap = 0, int entry = -1);
+    queued_update_t item;
+    item.message = message;
+    item.gap = gap;
+    update_queue.push_back(item);
+    sent_log.push_back(message);
+    sent_entry.push_back(entry);
+  endfunction
+
+  function automatic void stream_more();
+    update_t group [$];
+    if (random.percent(stream_delete_percent)) begin
+      int index;
+      index = manager.random_present();
+      if (index >= 0) begin
+        queue_update(manager.remove(index), 0, index);
+        return;
+      end
+    end
+    manager.random_group(1 + random.below(stream_group_size), stream_fresh_percent, group);
+    foreach (group[i])
+      queue_update(group[i], random.percent(stream_gap_percent) ? random.below(40) : 0, -1);
+  endfunction
+
+  function automatic key_t next_lookup_key();
+    key_t key;
+    if (focus_keys.size() > 0 && random.percent(focus_percent))
+      key = focus_keys[random.below(focus_keys.size())] | (random.wide() & ~manager.key_mask);
+    else
+      key = manager.lookup_key();
+    return key;
+  endfunction
+
+  function automatic bit sequencer_settled();
+    return update_queue.size() == 0 && !upd_valid && model.commands_done() && !model.batch_open
+           && edge_now >= model.idle_from();
+  endfunction
+
+  // checks of one rising edge, from values sampled half a cycle before it
+
+  function automatic void check_reads(longint cycle);
+    for (int t = 0; t < SEGMENTS; t++) begin
+      longint k;
+      int slot;
+      bit expected;
+      bit present;
+      k = cycle - read_offset(t);
+      slot = int'(k % 64);
+      present = inflight[slot].present && inflight[slot].cycle == k && inflight[slot].state != DROPPED;
+      if (present && t == 0 && inflight[slot].state == UNKNOWN) begin
+        inflight[slot].state = mem_rd_en[0] ? REQUIRED : DROPPED;
+        if (mem_rd_en[0])
+          model.lookup_count++;
+        present = mem_rd_en[0];
+      end
+      if (present && inflight[slot].state == OPTIONAL && !mem_rd_en[t]) begin
+        inflight[slot].state = DROPPED;
+        present = 0;
+      end
+      expected = present;
+      if (mem_rd_en[t] != expected) begin
+        fail($sformatf("tile %0d mem_rd_en %b, expected %b (lookup at %0d)", t, mem_rd_en[t], expected, k));
+        continue;
+      end
+      if (present) begin
+        bucket_t seen;
+        bucket_t wanted;
+        seen = mem_rd_addr[BUCKET_BITS * t +: BUCKET_BITS];
+        wanted = model.bucket_of(t, inflight[slot].key);
+        if (seen != wanted && !(cycle <= lenient_until[t] && seen == old_bucket(t, inflight[slot].key)))
+          fail($sformatf("tile %0d mem_rd_addr %0d, expected %0d for key %h", t, seen, wanted, inflight[slot].key));
+      end
+    end
+  endfunction
+
+  function automatic void check_writes(longint cycle);
+    for (int t = 0; t < SEGMENTS; t++) begin
+      logic [WAYS-1:0] ways;
+      ways = mem_wr_en[WAYS * t +: WAYS];
+      if (ways == 0)
+        continue;
+      if (core_reset_acted(cycle)) begin
+        fail($sformatf("tile %0d writes during reset", t));
+        continue;
+      end
+      if (verbose)
+        $display("edge %0d: tile %0d writes bucket %0d ways %b with %h", cycle, t, mem_wr_addr[BUCKET_BITS * t +: BUCKET_BITS],
+                 ways, mem_wr_data[WAY_BITS * t +: WAY_BITS]);
+      model.observe_write(t, cycle, int'(mem_wr_addr[BUCKET_BITS * t +: BUCKET_BITS]), ways,
+                          way_entry_t'(mem_wr_data[WAY_BITS * t +: WAY_BITS]));
+      if (reset_on_write && t == reset_write_tile) begin
+        reset_on_write = 0;
+        rst_n = 0;
+        core_assert_edge = cycle;
+        core_release_edge = FAR;
+        for (int i = 0; i < 64; i++)
+          if (inflight[i].present && inflight[i].state != DROPPED)
+            inflight[i].state = OPTIONAL;
+      end
+    end
+  endfunction
+
+  function automatic void check_result(longint cycle);
+    longint k;
+    int slot;
+    bit expected;
+    k = cycle - LOOKUP_LATENCY;
+    slot = int'(k % 64);
+    expected = inflight[slot].present && inflight[slot].cycle == k
+               && (inflight[slot].state == REQUIRED || inflight[slot].state == OPTIONAL);
+    if (expected && inflight[slot].state == REQUIRED && !res_valid) begin
+      fail($sformatf("no result for the lookup taken at %0d", k));
+      inflight[slot].resolved = 1;
+      return;
+    end
+    if (!res_valid)
+      return;
+    if (!expected) begin
+      longint oldest;
+      oldest = -1;
+      for (int i = 0; i < 64; i++)
+        if (inflight[i].present && !inflight[i].resolved && inflight[i].state == REQUIRED
+            && inflight[i].cycle < k && (oldest < 0 || inflight[i].cycle < oldest))
+          oldest = inflight[i].cycle;
+      if (oldest >= 0) begin
+        longest_latency = larger(longest_latency, cycle - oldest);
+        inflight[int'(oldest % 64)].resolved = 1;
+        fail($sformatf("result after %0d cycles, the contract gives %0d", cycle - oldest, LOOKUP_LATENCY));
+      end else
+        fail("res_valid with no lookup 50 cycles before");
+      return;
+    end
+    begin
+      lookup_result_t seen;
+      string problem;
+      seen.hit = res_hit;
+      seen.action = res_action;
+      seen.segment = res_segment;
+      inflight[slot].resolved = 1;
+      results_seen++;
+      longest_latency = larger(longest_latency, LOOKUP_LATENCY);
+      if (res_meta != inflight[slot].meta)
+        fail($sformatf("res_meta %h, expected %h", res_meta, inflight[slot].meta));
+      problem = model.check_result(k, inflight[slot].key, seen);
+      if (problem != "")
+        fail($sformatf("lookup at %0d of key %h: %s", k, inflight[slot].key, problem));
+      if (seen.hit)
+        hits_by_segment[seen.segment]++;
+      if (stable_on)
+        foreach (stable_keys[i])
+          if ((inflight[slot].key & manager.key_mask) == stable_keys[i] && seen != stable_results[i])
+            fail($sformatf("settled key %h went from %s to %s", stable_keys[i], describe_result(stable_results[i]),
+                           describe_result(seen)));
+      if (trace_on && (inflight[slot].key & manager.key_mask) == trace_key
+          && (trace.size() == 0 || trace[trace.size() - 1] != seen))
+        trace.push_back(seen);
+    end
+  endfunction
+
+  function automatic void check_ready(longint cycle);
+    int waiting;
+    waiting = model.messages_accepted - model.message_writes_seen;
+    if (core_reset_acted(cycle)) begin
+      if (upd_ready)
+        fail("upd_ready high during reset");
+      if (res_valid)
+        fail("res_valid high during reset");
+      return;
+    end
+    if (core_settling(cycle))
+      return;
+    if (!upd_ready && waiting < QUEUE_DEPTH)
+      fail($sformatf("upd_ready low with %0d messages waiting", waiting));
+    if (!upd_ready && waiting == 0)
+      fail("upd_ready low with the queue empty");
+  endfunction
+
+  // the clk side of the bench: every falling edge
+
+  always @(negedge clk) begin
+    if (started) begin
+      edge_now++;
+
+      // the first reset has acted: judge from here on
+      if (edge_now == judge_from) begin
+        memory_writes_on = 1;
+        model.core_reset();
+      end
+      if (edge_now == core_assert_edge + 5 && edge_now != judge_from) begin
+        model.core_reset();
+        for (int i = 0; i < 64; i++)
+          if (inflight[i].state == OPTIONAL)
+            inflight[i].state = DROPPED;
+        for (int t = 0; t < SEGMENTS; t++)
+          lenient_until[t] = 0;
+      end
+
+      if (edge_now >= judge_from) begin
+        check_reads(edge_now);
+        check_writes(edge_now);
+        check_result(edge_now);
+        check_ready(edge_now);
+        while (model.errors.size() > 0)
+          fail(model.errors.pop_front());
+      end
+
+      // next lookup
+      begin
+        int slot;
+        bit take;
+        slot = int'(edge_now % 64);
+        inflight[slot].present = 0;
+        inflight[slot].resolved = 0;
+        take = lookup_queue.size() > 0 || (lookup_percent > 0 && random.percent(lookup_percent));
+        if (take && edge_now >= judge_from) begin
+          key_t key;
+          key = lookup_queue.size() > 0 ? lookup_queue.pop_front() : next_lookup_key();
+          lkup_valid = 1;
+          lkup_key = key;
+          lkup_meta = random.next();
+          inflight[slot].present = 1;
+          inflight[slot].cycle = edge_now;
+          inflight[slot].key = key;
+          inflight[slot].meta = lkup_meta;
+          if (rst_n == 0 && edge_now >= core_assert_edge + 5)
+            inflight[slot].state = DROPPED;
+          else if (rst_n == 0 || edge_now < core_assert_edge + 5)
+            inflight[slot].state = OPTIONAL;
+          else if (edge_now <= core_release_edge + 4)
+            inflight[slot].state = UNKNOWN;
+          else begin
+            inflight[slot].state = REQUIRED;
+            model.lookup_count++;
+          end
+        end else begin
+          lkup_valid = 0;
+          lkup_key = random.wide();
+          lkup_meta = random.next();
+        end
+      end
+
+      // next update message
+      if (stream_updates && update_queue.size() < 12)
+        stream_more();
+      if (!update_offered && update_queue.size() > 0) begin
+        update_offered = 1;
+        update_gap_left = update_queue[0].gap;
+      end
+      if (update_offered && update_gap_left > 0)
+        update_gap_left--;
+      if (update_offered && update_gap_left == 0) begin
+        upd_valid = 1;
+        upd_data = encode_update(update_queue[0].message);
+        upd_data[UPDATE_BITS-1:UPD_OLD_VERSION_LSB + VERSION_BITS] = random.wide();
+      end else begin
+        upd_valid = 0;
+        upd_data = {random.wide(), random.next()};
+      end
+
+      #0.1;
+      if (upd_valid && upd_ready && edge_now >= judge_from) begin
+        if (verbose)
+          $display("edge %0d: update %s key %h", edge_now, describe_update(update_queue[0].message),
+                   update_queue[0].message.key);
+        model.accept_update(update_queue[0].message, edge_now);
+        void'(update_queue.pop_front());
+        update_offered = 0;
+      end
+      model.settle(edge_now - LOOKUP_LATENCY);
+    end
+  end
+
+  // register ring, driven and sampled at the falling edge of ring_clk
+
+  bit ring_send = 0;
+  logic [RING_BITS-1:0] ring_packet = '0;
+  bit ring_outstanding = 0;
+  bit ring_answered = 0;
+  bit ring_lost = 0;
+  longint ring_sent_edge = 0;
+  logic [RING_BITS-1:0] ring_response = '0;
+
+  always @(negedge ring_clk) begin
+    if (started) begin
+      ring_edge_now++;
+      if (ring_edge_now == ring_assert_edge + 4 && !ring_rst_n && ring_outstanding) begin
+        ring_outstanding = 0;
+        ring_lost = 1;
+      end
+      if (ring_edge_now >= 6) begin
+        if (ring_reset_acted(ring_edge_now)) begin
+          if (ring_out_valid)
+            fail("ring_out_valid high during ring reset");
+        end else if (ring_out_valid) begin
+          if (!ring_outstanding)
+            fail($sformatf("ring packet %h with no request outstanding", ring_out_data));
+          else begin
+            ring_response = ring_out_data;
+            ring_answered = 1;
+            ring_outstanding = 0;
+          end
+        end
+      end
+      if (ring_send) begin
+        ring_send = 0;
+        ring_outstanding = 1;
+        ring_sent_edge = ring_edge_now;
+        ring_in_valid <= 1;
+        ring_in_data <= ring_packet;
+      end else begin
+        ring_in_valid <= 0;
+        ring_in_data <= random.wide();
+      end
+    end
+  end
+
+  // one request, answered or lost to a ring reset
+  task automatic ring_access(input int node, input int address, input bit write, input logic [31:0] data,
+                             output logic [RING_BITS-1:0] response, output bit answered);
+    int waited;
+    ring_packet = ring_request(node, address, write, data);
+    ring_answered = 0;
+    ring_lost = 0;
+    ring_send = 1;
+    waited = 0;
+    while (!ring_answered && !ring_lost && waited < RING_TIMEOUT) begin
+      @(negedge ring_clk);
+      #0.1;
+      waited++;
+
+      // a request that meets the ring reset, or the cycles its synchronizer holds after the
+      // port is released, may be lost
+      if (waited == RING_TIMEOUT / 4 && ring_outstanding && ring_sent_edge >= ring_assert_edge
+          && ring_sent_edge <= ring_release_edge + 3) begin
+        ring_outstanding = 0;
+        ring_lost = 1;
+      end
+    end
+    answered = ring_answered;
+    response = ring_response;
+    if (!ring_answered && !ring_lost) begin
+      fail($sformatf("no ring response to %h in %0d ring cycles", ring_packet, RING_TIMEOUT));
+      ring_send = 0;
+      ring_outstanding = 0;
+      return;
+    end
+    if (!answered)
+      return;
+    if (response[RING_BITS-1:RING_ADDRESS_LSB] != {1'b0, response[RING_ERROR_BIT], 1'b1, ring_packet[RING_WRITE_BIT:RING_ADDRESS_LSB]})
+      fail($sformatf("ring response %h to request %h", response, ring_packet));
+  endtask
+
+  task automatic begin_config(int node);
+    if (node >= SEGMENTS)
+      return;
+    for (int i = 0; i < BUCKET_BITS; i++)
+      old_select[node][i] = model.select_mask[node][i];
+    old_key_mask[node] = model.key_mask[node];
+    lenient_until[node] = FAR;
+  endtask
+
+  task automatic end_config(int node);
+    if (node < SEGMENTS)
+      lenient_until[node] = edge_now + 4;
+  endtask
+
+  // A write that the node must take. With refusable set, a refusal is allowed and the write is
+  // then left out of the model.
+  task automatic ring_write(int node, int address, logic [31:0] data, bit refusable = 0, output bit refused);
+    logic [RING_BITS-1:0] response;
+    bit answered;
+    bit idle;
+    refused = 0;
+    begin_config(node);
+    idle = sequencer_settled();
+    if (!refusable)
+      model.write_register(node, address, data, idle, edge_now);
+    ring_access(node, address, 1, data, response, answered);
+    if (answered && response[RING_ERROR_BIT]) begin
+      refused = 1;
+      if (!refusable)
+        fail($sformatf("ring write to node %0d address %02x refused", node, address));
+    end else if (answered) begin
+      if (refusable)
+        model.write_register(node, address, data, idle, edge_now);
+      if (response[31:0] != data)
+        fail($sformatf("ring write to node %0d address %02x echoed %h, sent %h", node, address, response[31:0], data));
+    end
+    model.write_done(edge_now);
+    end_config(node);
+  endtask
+
+  task automatic write_register(int node, int address, logic [31:0] data);
+    bit refused;
+    ring_write(node, address, data, 0, refused);
+  endtask
+
+  task automatic read_register(int node, int address, output logic [31:0] value, output bit refused);
+    logic [RING_BITS-1:0] response;
+    bit answered;
+    ring_access(node, address, 0, 32'h0, response, answered);
+    value = response[31:0];
+    refused = !answered || response[RING_ERROR_BIT];
+  endtask
+
+  // read a register and compare it with the model
+  task automatic check_register(int node, int address, string what = "");
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] care;
+    bit refused;
+    read_register(node, address, value, refused);
+    expected = model.read_register(node, address, sequencer_settled(), care);
+    if (refused)
+      fail($sformatf("read of node %0d address %02x refused %s", node, address, what));
+    else if ((value & care) != (expected & care))
+      fail($sformatf("node %0d address %02x reads %h, expected %h %s", node, address, value, expected, what));
+  endtask
+
+  task automatic expect_register(int node, int address, logic [31:0] expected, logic [31:0] care = '1,
+                                 string what = "");
+    logic [31:0] value;
+    bit refused;
+    read_register(node, address, value, refused);
+    if (refused)
+      fail($sformatf("read of node %0d address %02x refused %s", node, address, what));
+    else if ((value & care) != (expected & care))
+      fail($sformatf("node %0d address %02x reads %h, expected %h %s", node, address, value, expected, what));
+  endtask
+
+  // stimulus helpers
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+    #0.2;
+  endtask
+
+  task automatic wait_settled(int limit = 4000);
+    int waited;
+    waited = 0;
+    while (!sequencer_settled() && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (!sequencer_settled())
+      fail($sformatf("updates not finished after %0d cycles (%0d commands outstanding)", limit, model.commands.size()));
+  endtask
+
+  // the table manager's proof that every update so far is complete
+  task automatic idle_read();
+    logic [31:0] value;
+    bit refused;
+    wait_settled();
+    read_register(TOP_NODE, REG_SEQ_STATUS, value, refused);
+    if (refused || value[6:0] != {1'b1, model.parity, 1'b0, 4'b0})
+      fail($sformatf("sequencer status %h when idle, expected %h", value, {25'b0, 1'b1, model.parity, 5'b0}));
+    complete_mark = sent_log.size();
+  endtask
+
+  task automatic wait_written(int count, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (model.message_writes_seen < count && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (model.message_writes_seen < count)
+      fail($sformatf("only %0d of %0d messages written", model.message_writes_seen, count));
+  endtask
+
+  // tile configuration, kept so that it can be written again after a core reset
+  logic [31:0] config_words [SEGMENTS][BUCKET_BITS][KEY_BITS / 32];
+  key_t config_mask = '1;
+
+  // dense masks over the first words of each select register, with every bit there used by at least one mask
+  function automatic void make_configuration(key_t mask, int masks, int words);
+    config_mask = mask;
+    for (int t = 0; t < SEGMENTS; t++) begin
+      for (int i = 0; i < BUCKET_BITS; i++)
+        for (int j = 0; j < KEY_BITS / 32; j++)
+          config_words[t][i][j] = i < masks && j < words ? random.next() : 32'h0;
+      for (int b = 0; b < 32 * words; b++) begin
+        bit used;
+        used = 0;
+        for (int i = 0; i < masks; i++)
+          used |= config_words[t][i][b / 32][b % 32];
+        if (!used)
+          config_words[t][random.below(masks)][b / 32][b % 32] = 1'b1;
+      end
+    end
+  endfunction
+
+  task automatic program_tiles(bit every_word = 0);
+    manager.key_mask = config_mask;
+    for (int t = 0; t < SEGMENTS; t++) begin
+      for (int j = 0; j < KEY_BITS / 32; j++)
+        write_register(t, REG_KEY_MASK_BASE + j, config_mask[32 * j +: 32]);
+      for (int i = 0; i < BUCKET_BITS; i++)
+        for (int j = 0; j < KEY_BITS / 32; j++)
+          if (every_word || config_words[t][i][j] != 0)
+            write_register(t, REG_SELECT_BASE + 4 * i + j, config_words[t][i][j]);
+    end
+  endtask
+
+  task automatic configure(key_t mask, int masks, int words);
+    make_configuration(mask, masks, words);
+    program_tiles();
+  endtask
+
+  task automatic set_enable(bit value);
+    write_register(TOP_NODE, REG_CONTROL, {31'b0, value});
+  endtask
+
+  // committed entries in every segment, written straight into the memories
+  task automatic preload(int per_segment);
+    for (int s = 0; s < SEGMENTS; s++)
+      for (int n = 0; n < per_segment; n++) begin
+        int index;
+        way_entry_t word;
+        index = manager.add_key();
+        if (manager.preload(index, s, word))
+          u_memory.put(s, manager.entries[index].bucket, manager.entries[index].way, word);
+      end
+  endtask
+
+  function automatic bit preload_entry_at(int index, int segment, int way);
+    way_entry_t word;
+    if (!manager.preload(index, segment, word, way)) begin
+      fail($sformatf("no room to preload key %h in segment %0d", manager.entries[index].key, segment));
+      return 0;
+    end
+    u_memory.put(segment, manager.entries[index].bucket, manager.entries[index].way, word);
+    return 1;
+  endfunction
+
+  function automatic void start_trace(key_t key);
+    trace_key = key & manager.key_mask;
+    trace.delete();
+    trace_on = 1;
+  endfunction
+
+  function automatic void expect_trace(string what, lookup_result_t expected [$]);
+    string seen_text;
+    string expected_text;
+    bit same;
+    trace_on = 0;
+    same = trace.size() == expected.size();
+    for (int i = 0; i < trace.size() && same; i++)
+      same = trace[i] == expected[i];
+    if (same)
+      return;
+    seen_text = "";
+    expected_text = "";
+    foreach (trace[i])
+      seen_text = {seen_text, " ", describe_result(trace[i])};
+    foreach (expected[i])
+      expected_text = {expected_text, " ", describe_result(expected[i])};
+    fail($sformatf("%s: results went%s, expected%s", what, seen_text, expected_text));
+  endfunction
+
+  function automatic lookup_result_t hit_of(int index);
+    lookup_result_t result;
+    result.hit = 1;
+    result.action = manager.entries[index].action;
+    result.segment = SEGMENT_BITS'(manager.entries[index].segment);
+    return result;
+  endfunction
+
+  function automatic lookup_result_t miss();
+    return '0;
+  endfunction
+
+  // every key that the table manager holds answers as it expects
+  function automatic void check_table();
+    foreach (manager.entries[i]) begin
+      lookup_result_t expected;
+      lookup_result_t modelled;
+      expected = manager.entries[i].present ? hit_of(i) : miss();
+      modelled = model.lookup_now(manager.entries[i].key);
+      if (model.enable && modelled != expected)
+        fail($sformatf("key %h: model gives %s, table manager expects %s", manager.entries[i].key,
+                       describe_result(modelled), describe_result(expected)));
+    end
+  endfunction
+
+  function automatic void check_memory();
+    int mismatches;
+    mismatches = 0;
+    for (int s = 0; s < SEGMENTS; s++)
+      for (int b = 0; b < BUCKETS; b++)
+        for (int w = 0; w < WAYS; w++) begin
+          way_entry_t seen;
+          way_entry_t expected;
+          seen = way_entry_t'(u_memory.get(s, b, w));
+          expected = model.physical[location_of(s, b, w)];
+          if ((seen.valid || expected.valid) && seen != expected) begin
+            mismatches++;
+            if (mismatches <= 3)
+              fail($sformatf("memory %0d/%0d/%0d holds %h, model %h", s, b, w, seen, expected));
+          end
+        end
+  endfunction
+
+  task automatic start_lookups(int percent, int focus = 0);
+    lookup_percent = percent;
+    focus_percent = focus;
+  endtask
+
+  task automatic power_up();
+    rst_n = 0;
+    ring_rst_n = 0;
+    core_assert_edge = 1;
+    ring_assert_edge = 1;
+    for (int t = 0; t < SEGMENTS; t++)
+      lenient_until[t] = 0;
+    for (int i = 0; i < 64; i++) begin
+      inflight[i].present = 0;
+      inflight[i].resolved = 0;
+      inflight[i].state = DROPPED;
+    end
+    cycles(12);
+    repeat (8) @(negedge ring_clk);
+    release_ring_reset();
+    release_core_reset();
+    cycles(8);
+  endtask
+
+  task automatic finish_run();
+    stream_updates = 0;
+    wait_settled();
+    start_lookups(0);
+    focus_keys.delete();
+    cycles(LOOKUP_LATENCY + 8);
+    check_table();
+    check_memory();
+    $display("FIGURE cycles %0d", edge_now);
+    if (error_total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", error_total);
+    $finish;
+  endtask
+
+  // table repair after a core reset: every update not seen complete loses both of its locations,
+  // and its key is inserted again
+  task automatic wait_idle_status();
+    logic [31:0] value;
+    bit refused;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      read_register(TOP_NODE, REG_SEQ_STATUS, value, refused);
+      if (!refused && value[6])
+        return;
+      cycles(20);
+    end
+    fail("sequencer never reported idle");
+  endtask
+
+  task automatic recover();
+    int locations [$];
+    int keys [$];
+    int count;
+    update_t message;
+    update_queue.delete();
+    update_offered = 0;
+    stream_updates = 0;
+    for (int i = complete_mark; i < sent_log.size(); i++) begin
+      int location;
+      int index;
+      location = location_of(sent_log[i].new_segment, sent_log[i].new_bucket, sent_log[i].new_way);
+      if (!manager.listed(locations, location))
+        locations.push_back(location);
+      if (sent_log[i].is_delete)
+        continue;
+      if (sent_log[i].has_old) begin
+        location = location_of(sent_log[i].old_segment, sent_log[i].old_bucket, sent_log[i].old_way);
+        if (!manager.listed(locations, location))
+          locations.push_back(location);
+      end
+      index = manager.find_key(sent_log[i].key);
+      if (index >= 0 && manager.entries[index].present && !manager.listed(keys, index))
+        keys.push_back(index);
+    end
+
+    program_tiles();
+    wait_idle_status();
+    write_register(TOP_NODE, REG_COMMITTED, manager.version);
+
+    foreach (locations[i]) begin
+      message = manager.blank_message();
+      message.is_delete = 1;
+      message.last = 1;
+      message.new_segment = locations[i] / (BUCKETS * WAYS);
+      message.new_bucket = (locations[i] / WAYS) % BUCKETS;
+      message.new_way = locations[i] % WAYS;
+      manager.occupied[locations[i]] = 0;
+      queue_update(message);
+    end
+    foreach (keys[i])
+      manager.entries[keys[i]].present = 0;
+    count = 0;
+    foreach (keys[i]) begin
+      if (count == 0)
+        manager.open_group();
+      if (manager.insert(keys[i], random.below(SEGMENTS), 0, message)) begin
+        count++;
+        message.last = count == MAX_GROUP_INSERTS || i == keys.size() - 1;
+        queue_update(message);
+      end else if (i == keys.size() - 1 && count > 0) begin
+        fail("no free way to insert a key again");
+        count = MAX_GROUP_INSERTS;
+      end
+      if (count == MAX_GROUP_INSERTS || (i == keys.size() - 1 && count > 0)) begin
+        manager.close_group();
+        count = 0;
+      end
+    end
+    idle_read();
+    set_enable(1);
+    check_table();
+  endtask
+
+  task automatic read_until_answered(int node, int address, output logic [31:0] value);
+    logic [RING_BITS-1:0] response;
+    bit answered;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      ring_access(node, address, 0, 32'h0, response, answered);
+      if (answered && !response[RING_ERROR_BIT]) begin
+        value = response[31:0];
+        return;
+      end
+      repeat (3) @(negedge ring_clk);
+    end
+    fail($sformatf("node %0d refused every read after a reset", node));
+  endtask
+
+  // power-virus workload
+
+  task automatic run_workload();
+    longint window_start;
+    longint window_end;
+    longint results_before;
+    configure('1, BUCKET_BITS, INDEX_BITS / 32);
+    preload(256);
+    set_enable(1);
+    stream_group_size = MAX_GROUP_INSERTS;
+    stream_fresh_percent = 10;
+    stream_delete_percent = 4;
+    start_lookups(100);
+    stream_updates = 1;
+    cycles(400);
+
+    window_start = edge_now;
+    for (int s = 0; s < SEGMENTS; s++)
+      hits_by_segment[s] = 0;
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    cycles(LOOKUP_LATENCY);
+    results_before = results_seen;
+    cycles(4000 - LOOKUP_LATENCY);
+    window_end = edge_now;
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    cycles(LOOKUP_LATENCY);
+    $display("FIGURE lookups_per_cycle %0.3f", real'(results_seen - results_before) / real'(window_end - window_start));
+    $display("FIGURE latency_cycles %0d", longest_latency);
+    $display("FIGURE commits %0d", model.commit_count);
+    for (int s = 0; s < SEGMENTS; s++)
+      if (hits_by_segment[s] == 0)
+        fail($sformatf("no hit in segment %0d during the window", s));
+  endtask
+
+  // random updates with lookups in flight
+
+  task automatic run_updates();
+    configure('1, 6, 2);
+    preload(24);
+    set_enable(1);
+    start_lookups(85, 0);
+    stream_group_size = MAX_GROUP_INSERTS;
+    stream_delete_percent = 12;
+    stream_fresh_percent = 25;
+    stream_gap_percent = 8;
+    stream_updates = 1;
+    cycles(3500);
+    stream_updates = 0;
+    idle_read();
+    if (model.commit_count < 2 * VERSIONS)
+      fail($sformatf("only %0d batches committed", model.commit_count));
+    check_register(TOP_NODE, REG_COMMITTED);
+    check_register(TOP_NODE, REG_COMMIT_COUNT);
+    check_register(TOP_NODE, REG_UPDATE_ERROR);
+    check_register(TOP_NODE, REG_ERROR_COUNT);
+    start_lookups(0);
+    cycles(LOOKUP_LATENCY + 4);
+    check_register(TOP_NODE, REG_LOOKUP_COUNT);
+  endtask
+
+  // review of the plan, rows 1 to 5
+
+  task automatic review_move_in_bucket();
+    int index;
+    int bucket;
+    update_t message;
+    lookup_result_t expected [$];
+
+    // an entry in way 2 of a bucket whose ways 0 and 3 are free
+    do begin
+      index = manager.add_key();
+      bucket = int'(model.bucket_of(3, manager.entries[index].key));
+    end while (manager.occupied[location_of(3, bucket, 0)] || manager.occupied[location_of(3, bucket, 2)]
+               || manager.occupied[location_of(3, bucket, 3)]);
+    void'(preload_entry_at(index, 3, 2));
+    focus_keys = '{manager.entries[index].key};
+    start_trace(manager.entries[index].key);
+    cycles(80);
+    expected.push_back(hit_of(index));
+
+    // new copy below the old one, then above it
+    manager.open_group();
+    if (!manager.insert(index, 3, 1, message, 0))
+      fail("way 0 not free");
+    message.last = 1;
+    manager.close_group();
+    queue_update(message);
+    wait_settled();
+    cycles(40);
+    expected.push_back(hit_of(index));
+    manager.open_group();
+    if (!manager.insert(index, 3, 1, message, 3))
+      fail("way 3 not free");
+    message.last = 1;
+    manager.close_group();
+    queue_update(message);
+    wait_settled();
+    cycles(80);
+    expected.push_back(hit_of(index));
+    expect_trace("move within one bucket", expected);
+  endtask
+
+  task automatic review_back_to_back();
+    focus_keys.delete();
+    for (int round = 0; round < 10; round++) begin
+      update_t group [$];
+      int index;
+      manager.random_group(3, 0, group);
+      foreach (group[i]) begin
+        queue_update(group[i]);
+        focus_keys.push_back(group[i].key);
+      end
+      index = manager.random_present();
+      if (index >= 0) begin
+        focus_keys.push_back(manager.entries[index].key);
+        queue_update(manager.remove(index));
+      end
+      group.delete();
+      manager.random_group(2, 30, group);
+      foreach (group[i]) begin
+        queue_update(group[i]);
+        focus_keys.push_back(group[i].key);
+      end
+
+      // a batch of fresh inserts frees nothing, so only its clear separates it from the delete
+      group.delete();
+      manager.random_group(2, 100, group);
+      foreach (group[i]) begin
+        queue_update(group[i]);
+        focus_keys.push_back(group[i].key);
+      end
+      index = manager.random_present();
+      if (index >= 0) begin
+        focus_keys.push_back(manager.entries[index].key);
+        queue_update(manager.remove(index));
+      end
+    end
+    wait_settled(8000);
+    cycles(80);
+    check_table();
+  endtask
+
+  task automatic expect_error(int bit_index, int count_before);
+    check_register(TOP_NODE, REG_UPDATE_ERROR, $sformatf("after breaking rule %0d", bit_index));
+    if (model.error_bits != 5'(1 << bit_index) || model.error_count != count_before + 1)
+      fail($sformatf("the model flags %b after breaking rule %0d", model.error_bits, bit_index));
+    check_register(TOP_NODE, REG_ERROR_COUNT);
+    write_register(TOP_NODE, REG_UPDATE_ERROR, 32'h0);
+    check_register(TOP_NODE, REG_UPDATE_ERROR, "after writing 0");
+    write_register(TOP_NODE, REG_UPDATE_ERROR, 32'(1 << bit_index));
+    check_register(TOP_NODE, REG_UPDATE_ERROR, "after clearing");
+    check_table();
+  endtask
+
+  task automatic review_group_rules();
+    int a;
+    int b;
+    int c;
+    int earlier;
+    int count;
+    int index;
+    int moved;
+    int version;
+    int freed_segment;
+    int freed_bucket;
+    int freed_way;
+    update_t first;
+    update_t second;
+    update_t third;
+    lookup_result_t expected [$];
+
+    // a group with idle cycles between its messages stays one batch
+    a = manager.add_key();
+    b = manager.add_key();
+    c = manager.add_key();
+    manager.open_group();
+    void'(manager.insert(a, 1, 0, first));
+    void'(manager.insert(b, 4, 0, second));
+    void'(manager.insert(c, 6, 0, third));
+    third.last = 1;
+    manager.close_group();
+    focus_keys = '{manager.entries[a].key, manager.entries[b].key, manager.entries[c].key};
+    start_trace(manager.entries[a].key);
+    earlier = model.message_writes_seen;
+    queue_update(first);
+    queue_update(second, 150);
+    queue_update(third, 400);
+    wait_written(earlier + 2);
+    cycles(20);
+    check_register(TOP_NODE, REG_SEQ_STATUS, "with a batch open");
+    check_register(1, REG_TILE_STATUS, "with a batch open");
+    check_register(4, REG_TILE_STATUS, "with a batch open");
+    check_register(6, REG_TILE_STATUS, "with a batch open");
+    wait_settled();
+    cycles(60);
+    expected = '{miss(), hit_of(a)};
+    expect_trace("group with idle cycles", expected);
+    check_register(1, REG_TILE_STATUS, "after the commit");
+
+    // a ninth insert
+    count = model.error_count;
+    manager.open_group();
+    for (int i = 0; i < MAX_GROUP_INSERTS; i++) begin
+      index = manager.add_key();
+      if (manager.insert(index, random.below(SEGMENTS), 0, first))
+        queue_update(first);
+    end
+    manager.close_group();
+    manager.open_group();
+    index = manager.add_key();
+    void'(manager.insert(index, random.below(SEGMENTS), 0, first));
+    first.last = 1;
+    manager.close_group();
+    queue_update(first);
+    wait_settled();
+    expect_error(0, count);
+
+    // an old copy at version P: C is set so that the next batch takes the version of an entry
+    count = model.error_count;
+    moved = manager.random_present();
+    version = manager.entries[moved].version;
+    write_register(TOP_NODE, REG_COMMITTED, (version + VERSIONS - 1) % VERSIONS);
+    manager.version = (version + VERSIONS - 1) % VERSIONS;
+    manager.open_group();
+    index = -1;
+    foreach (manager.entries[i])
+      if (index < 0 && i != moved && manager.movable(i))
+        index = i;
+    void'(manager.insert(index, random.below(SEGMENTS), 1, first));
+    manager.close_group();
+    manager.open_group();
+    void'(manager.insert(moved, random.below(SEGMENTS), 1, second));
+    second.last = 1;
+    manager.close_group();
+    focus_keys = '{manager.entries[index].key, manager.entries[moved].key};
+    queue_update(first);
+    queue_update(second);
+    wait_settled();
+    expect_error(1, count);
+
+    // a new copy at a location that the group frees
+    count = model.error_count;
+    manager.open_group();
+    index = manager.random_present();
+    while (!manager.movable(index))
+      index = manager.random_present();
+    freed_segment = manager.entries[index].segment;
+    freed_bucket = manager.entries[index].bucket;
+    freed_way = manager.entries[index].way;
+    void'(manager.insert(index, (freed_segment + 1) % SEGMENTS, 0, first));
+    manager.close_group();
+    manager.open_group();
+    a = manager.key_for_bucket(freed_segment, freed_bucket);
+    void'(manager.insert(a, freed_segment, 0, second, freed_way));
+    second.last = 1;
+    manager.close_group();
+    focus_keys = '{manager.entries[index].key, manager.entries[a].key};
+    queue_update(first);
+    queue_update(second);
+    wait_settled();
+    expect_error(2, count);
+
+    // an old copy at a location that the group writes; its version is given wrong so that only
+    // this rule is broken
+    count = model.error_count;
+    a = manager.add_key();
+    manager.open_group();
+    void'(manager.insert(a, 2, 0, first));
+    manager.close_group();
+    manager.open_group();
+    void'(manager.insert(a, 5, 0, second));
+    second.old_version = (manager.group_version + 2) % VERSIONS;
+    second.last = 1;
+    manager.close_group();
+    focus_keys = '{manager.entries[a].key};
+    queue_update(first);
+    queue_update(second);
+    wait_settled();
+    expect_error(2, count);
+
+    // a delete inside a group
+    count = model.error_count;
+    manager.open_group();
+    index = manager.random_present();
+    while (!manager.movable(index))
+      index = manager.random_present();
+    void'(manager.insert(index, random.below(SEGMENTS), 1, first));
+    manager.close_group();
+    moved = manager.random_present();
+    focus_keys = '{manager.entries[index].key, manager.entries[moved].key};
+    queue_update(first);
+    queue_update(manager.remove(moved));
+    wait_settled();
+    expect_error(3, count);
+  endtask
+
+  task automatic review_reuse();
+    int index;
+    int reused;
+    int freed_segment;
+    int freed_bucket;
+    int freed_way;
+    update_t first;
+    update_t second;
+    lookup_result_t expected [$];
+
+    // the next group writes the location that the group before freed
+    manager.open_group();
+    index = manager.random_present();
+    while (!manager.movable(index))
+      index = manager.random_present();
+    freed_segment = manager.entries[index].segment;
+    freed_bucket = manager.entries[index].bucket;
+    freed_way = manager.entries[index].way;
+    void'(manager.insert(index, (freed_segment + 3) % SEGMENTS, 0, first));
+    first.last = 1;
+    manager.close_group();
+    manager.open_group();
+    reused = manager.key_for_bucket(freed_segment, freed_bucket);
+    void'(manager.insert(reused, freed_segment, 0, second, freed_way));
+    second.last = 1;
+    manager.close_group();
+    focus_keys = '{manager.entries[index].key, manager.entries[reused].key};
+    start_trace(manager.entries[reused].key);
+    cycles(60);
+    queue_update(first);
+    queue_update(second);
+    wait_settled();
+    cycles(60);
+    expected = '{miss(), hit_of(reused)};
+    expect_trace("reuse of a freed location by the next group", expected);
+    check_table();
+  endtask
+
+  task automatic review_delete();
+    int index;
+    lookup_result_t expected [$];
+    index = manager.random_present();
+    focus_keys = '{manager.entries[index].key};
+    start_lookups(100, 80);
+    start_trace(manager.entries[index].key);
+    cycles(60);
+    expected = '{hit_of(index), miss()};
+    queue_update(manager.remove(index));
+    wait_settled();
+    cycles(60);
+    expect_trace("delete amid lookups", expected);
+  endtask
+
+  task automatic run_review();
+    configure('1, 6, 2);
+    preload(16);
+    set_enable(1);
+    start_lookups(100, 50);
+    review_move_in_bucket();
+    review_back_to_back();
+    review_group_rules();
+    review_reuse();
+    review_delete();
+    idle_read();
+    check_register(TOP_NODE, REG_COMMIT_COUNT);
+  endtask
+
+  // second review: cases 1 to 5
+
+  task automatic run_second_review();
+    key_t mask;
+    int pinned [$];
+    int index;
+    int first_key;
+    int second_key;
+    logic [31:0] committed_before;
+    bit refused;
+    update_t message;
+    update_t second;
+    update_t group [$];
+    lookup_result_t expected [$];
+    logic [RING_BITS-1:0] response;
+    bit answered;
+
+    // case 5: equal masks in every tile, with bits cleared in and above the index bits
+    mask = '1;
+    mask[115:100] = '0;
+    mask[15:8] = '0;
+    mask[60] = 1'b0;
+    configure(mask, 6, 2);
+    preload(24);
+    set_enable(1);
+    start_lookups(100, 40);
+    focus_keys.delete();
+    stable_keys.delete();
+    stable_results.delete();
+    for (int i = 0; i < 6; i++) begin
+      index = manager.random_present();
+      manager.entries[index].pinned = 1;
+      pinned.push_back(index);
+      focus_keys.push_back(manager.entries[index].key);
+      stable_keys.push_back(manager.entries[index].key);
+      stable_results.push_back(hit_of(index));
+    end
+    stable_on = 1;
+    for (int round = 0; round < VERSIONS + 1; round++) begin
+      group.delete();
+      manager.random_group(3, 0, group);
+      foreach (group[i])
+        queue_update(group[i]);
+    end
+    wait_settled(8000);
+    cycles(60);
+    stable_on = 0;
+    foreach (pinned[i])
+      manager.entries[pinned[i]].pinned = 0;
+    if (model.commit_count < VERSIONS + 1)
+      fail($sformatf("only %0d commits while the settled entries were watched", model.commit_count));
+
+    // case 1: a delete right after a replacement
+    index = manager.random_present();
+    manager.open_group();
+    while (!manager.movable(index))
+      index = manager.random_present();
+    expected = '{hit_of(index)};
+    void'(manager.insert(index, random.below(SEGMENTS), 1, message));
+    message.last = 1;
+    manager.close_group();
+    expected.push_back(hit_of(index));
+    expected.push_back(miss());
+    focus_keys = '{manager.entries[index].key};
+    start_lookups(100, 70);
+    start_trace(manager.entries[index].key);
+    cycles(60);
+    queue_update(message);
+    queue_update(manager.remove(index));
+    wait_settled();
+    cycles(60);
+    expect_trace("delete right after a replacement", expected);
+
+    // case 4: a delete does not advance C
+    idle_read();
+    read_register(TOP_NODE, REG_COMMITTED, committed_before, refused);
+    check_register(TOP_NODE, REG_COMMITTED);
+    check_register(TOP_NODE, REG_COMMIT_COUNT);
+    queue_update(manager.remove(manager.random_present()));
+    idle_read();
+    expect_register(TOP_NODE, REG_COMMITTED, committed_before, '1, "after a delete");
+    check_register(TOP_NODE, REG_COMMIT_COUNT, "after a delete");
+
+    // case 3: a ring reset after an odd number of accesses to a node writes nothing
+    start_lookups(100, 0);
+    stream_group_size = 3;
+    stream_delete_percent = 0;
+    stream_updates = 1;
+    write_register(2, REG_KEY_MASK_BASE + 3, config_mask[127:96]);
+    check_register(2, REG_SELECT_BASE);
+    write_register(2, REG_KEY_MASK_BASE + 3, config_mask[127:96]);
+    write_register(TOP_NODE, REG_UPDATE_ERROR, 32'h0);
+    cycles(30);
+    assert_ring_reset();
+    repeat (5) @(negedge ring_clk);
+    release_ring_reset();
+    repeat (2) @(negedge ring_clk);
+    #0.1;
+    ring_access(TOP_NODE, REG_CONTROL, 0, 32'h0, response, answered);
+    if (!answered)
+      fail("ring request in the first cycle after the ring reset lost");
+    repeat (10) @(negedge ring_clk);
+    stream_updates = 0;
+    wait_settled();
+    check_register(2, REG_SELECT_BASE, "after a ring reset");
+    check_register(2, REG_SELECT_BASE + 4, "after a ring reset");
+    for (int j = 0; j < 4; j++)
+      check_register(2, REG_KEY_MASK_BASE + j, "after a ring reset");
+    check_register(TOP_NODE, REG_CONTROL, "after a ring reset");
+    check_register(TOP_NODE, REG_COMMITTED, "after a ring reset");
+    check_register(TOP_NODE, REG_UPDATE_ERROR, "after a ring reset");
+
+    // case 2: a core reset between the two invalidations of a move batch, then recovery
+    idle_read();
+    first_key = manager.movable_in(7);
+    if (first_key < 0) begin
+      first_key = manager.add_key();
+      void'(preload_entry_at(first_key, 7, -1));
+    end
+    second_key = manager.movable_in(0);
+    if (second_key < 0) begin
+      second_key = manager.add_key();
+      void'(preload_entry_at(second_key, 0, -1));
+    end
+    manager.open_group();
+    void'(manager.insert(first_key, 3, 0, message));
+    void'(manager.insert(second_key, 5, 0, second));
+    second.last = 1;
+    manager.close_group();
+    focus_keys = '{manager.entries[first_key].key, manager.entries[second_key].key};
+    start_lookups(100, 50);
+    reset_write_tile = 7;
+    reset_on_write = 1;
+    queue_update(message);
+    queue_update(second);
+    for (int waited = 0; waited < 2000 && rst_n; waited++)
+      cycles(1);
+    if (rst_n)
+      fail("the first invalidation never came");
+    reset_on_write = 0;
+    cycles(30);
+    release_core_reset();
+    cycles(10);
+    recover();
+    for (int round = 0; round < VERSIONS + 2; round++) begin
+      manager.open_group();
+      if (round % 2 == 0 && manager.movable(first_key))
+        void'(manager.insert(first_key, random.below(SEGMENTS), 1, message));
+      else if (manager.movable(second_key))
+        void'(manager.insert(second_key, random.below(SEGMENTS), 1, message));
+      message.last = 1;
+      manager.close_group();
+      queue_update(message);
+      group.delete();
+      manager.random_group(2, 20, group);
+      foreach (group[i])
+        queue_update(group[i]);
+    end
+    wait_settled(8000);
+    cycles(60);
+    if (model.copies_of(manager.entries[first_key].key) != 1 || model.copies_of(manager.entries[second_key].key) != 1)
+      fail($sformatf("after recovery the keys have %0d and %0d copies", model.copies_of(manager.entries[first_key].key),
+                     model.copies_of(manager.entries[second_key].key)));
+  endtask
+
+  // resets, each alone in mid-traffic
+
+  task automatic run_resets();
+    logic [RING_BITS-1:0] response;
+    bit answered;
+    logic [31:0] value;
+    int earlier;
+    update_t messages [4];
+    update_t late;
+
+    configure('1, 6, 1);
+    preload(16);
+    set_enable(1);
+    start_lookups(100, 0);
+    stream_group_size = 4;
+    stream_delete_percent = 10;
+    stream_updates = 1;
+    cycles(500);
+    stream_updates = 0;
+    idle_read();
+
+    // rst_n alone with a batch half written and lookups every cycle
+    manager.open_group();
+    for (int i = 0; i < 4; i++)
+      void'(manager.insert(manager.add_key(), i * 2 + 1, 0, messages[i]));
+    messages[3].last = 1;
+    manager.close_group();
+    earlier = model.message_writes_seen;
+    queue_update(messages[0]);
+    queue_update(messages[1]);
+    queue_update(messages[2], 1000000);
+    queue_update(messages[3]);
+    wait_written(earlier + 2);
+    cycles(3);
+    assert_core_reset();
+    update_queue.delete();
+    update_offered = 0;
+    cycles(8);
+
+    // accesses while rst_n is held: the ring answers at once with an error, updates wait
+    ring_access(4, REG_KEY_MASK_BASE, 1, 32'h1234_5678, response, answered);
+    if (!answered || !response[RING_ERROR_BIT])
+      fail("ring write to a tile in reset not refused");
+    ring_access(4, REG_KEY_MASK_BASE, 0, 32'h0, response, answered);
+    if (!answered || !response[RING_ERROR_BIT])
+      fail("ring read of a tile in reset not refused");
+    ring_access(TOP_NODE, REG_COMMITTED, 0, 32'h0, response, answered);
+    if (!answered || !response[RING_ERROR_BIT])
+      fail("ring read of the top in reset not refused");
+    manager.open_group();
+    void'(manager.insert(manager.add_key(), 2, 0, late));
+    late.last = 1;
+    manager.close_group();
+    queue_update(late);
+    cycles(20);
+
+    // an update, a lookup and a ring access in the first cycle after the reset
+    release_core_reset();
+    ring_access(TOP_NODE, REG_SEQ_STATUS, 0, 32'h0, response, answered);
+    wait_settled();
+    recover();
+    stream_updates = 1;
+    cycles(300);
+
+    // ring_rst_n alone while a read is on the ring
+    fork
+      ring_access(5, REG_SELECT_BASE, 0, 32'h0, response, answered);
+      begin
+        repeat (4) @(negedge ring_clk);
+        assert_ring_reset();
+      end
+    join
+    repeat (6) @(negedge ring_clk);
+    release_ring_reset();
+    repeat (2) @(negedge ring_clk);
+    #0.1;
+    read_until_answered(TOP_NODE, REG_CONTROL, value);
+    if (value != 32'h1)
+      fail($sformatf("lookup enable reads %h after a ring reset", value));
+
+    // and while a write of the value already held is on the ring
+    fork
+      ring_access(6, REG_SELECT_BASE, 1, config_words[6][0][0], response, answered);
+      begin
+        repeat (6) @(negedge ring_clk);
+        assert_ring_reset();
+      end
+    join
+    repeat (6) @(negedge ring_clk);
+    release_ring_reset();
+    repeat (2) @(negedge ring_clk);
+    #0.1;
+    read_until_answered(6, REG_SELECT_BASE, value);
+    check_register(5, REG_SELECT_BASE, "after a ring reset");
+    for (int j = 0; j < 4; j++)
+      check_register(5, REG_KEY_MASK_BASE + j, "after a ring reset");
+    check_register(6, REG_SELECT_BASE, "after a ring reset");
+    stream_updates = 0;
+    idle_read();
+    check_register(TOP_NODE, REG_COMMITTED, "after a ring reset");
+    check_register(TOP_NODE, REG_COMMIT_COUNT, "after a ring reset");
+
+    // rst_n in the middle of a ring handshake: the write is lost and not repeated after the reset
+    start_lookups(0);
+    cycles(LOOKUP_LATENCY + 4);
+    for (int delay = 3; delay <= 9; delay += 3) begin
+      fork
+        ring_access(3, REG_SELECT_BASE + 4, 1, 32'h5a5a_0000 + delay, response, answered);
+        begin
+          repeat (delay) @(negedge ring_clk);
+          assert_core_reset();
+        end
+      join
+      cycles(30);
+      release_core_reset();
+      cycles(12);
+      read_until_answered(3, REG_SELECT_BASE + 4, value);
+      if (value != 32'h0)
+        fail($sformatf("select word reads %h after a reset in mid-handshake", value));
+    end
+    recover();
+    start_lookups(100, 0);
+    stream_updates = 1;
+    cycles(400);
+  endtask
+
+  // every register kind, and a full update queue
+
+  task automatic run_ring();
+    logic [31:0] value;
+    logic [31:0] words [44];
+    int earlier;
+    int count;
+    bit refused;
+    update_t message;
+
+    configure('1, 6, 1);
+    preload(16);
+
+    // tile registers
+    for (int a = 0; a < 44; a++) begin
+      words[a] = random.next();
+      write_register(6, REG_SELECT_BASE + a, words[a]);
+    end
+    for (int a = 0; a < 44; a++)
+      check_register(6, REG_SELECT_BASE + a);
+    for (int j = 0; j < 4; j++) begin
+      write_register(6, REG_KEY_MASK_BASE + j, random.next());
+      check_register(6, REG_KEY_MASK_BASE + j);
+    end
+    write_register(6, REG_TILE_STATUS, 32'hffff_ffff);
+    check_register(6, REG_TILE_STATUS, "after a write");
+    foreach (unlisted_tile[i]) begin
+      write_register(6, unlisted_tile[i], random.next());
+      check_register(6, unlisted_tile[i]);
+    end
+    for (int t = 0; t < SEGMENTS; t++)
+      if (t != 6) begin
+        write_register(t, REG_SELECT_BASE + 42, random.next());
+        check_register(t, REG_SELECT_BASE + 42);
+      end
+    check_register(6, REG_SELECT_BASE + 42, "after writes to the other tiles");
+    for (int a = 0; a < 44; a++)
+      write_register(6, REG_SELECT_BASE + a, config_words[6][a / 4][a % 4]);
+    for (int j = 0; j < 4; j++)
+      write_register(6, REG_KEY_MASK_BASE + j, config_mask[32 * j +: 32]);
+    for (int t = 0; t < SEGMENTS; t++)
+      if (t != 6)
+        write_register(t, REG_SELECT_BASE + 42, config_words[t][10][2]);
+
+    // top registers
+    write_register(TOP_NODE, REG_CONTROL, 32'hffff_ffff);
+    check_register(TOP_NODE, REG_CONTROL);
+    write_register(TOP_NODE, REG_CONTROL, 32'hffff_fffe);
+    check_register(TOP_NODE, REG_CONTROL);
+    set_enable(1);
+    check_register(TOP_NODE, REG_CONTROL);
+    start_lookups(70, 0);
+    write_register(TOP_NODE, REG_COMMITTED, 32'hffff_fff5);
+    manager.version = 5;
+    check_register(TOP_NODE, REG_COMMITTED);
+    write_register(TOP_NODE, REG_SEQ_STATUS, 32'hffff_ffff);
+    check_register(TOP_NODE, REG_SEQ_STATUS, "after a write");
+    foreach (unlisted_top[i]) begin
+      write_register(TOP_NODE, unlisted_top[i], random.next());
+      check_register(TOP_NODE, unlisted_top[i]);
+    end
+
+    // a batch held open: pending lists, status, and a write of C while busy
+    manager.open_group();
+    for (int i = 0; i < 5; i++) begin
+      void'(manager.insert(manager.add_key(), i < 2 ? 1 : i * 2 - 1, 0, message));
+      message.last = i == 4;
+      queue_update(message, i == 4 ? 1000000 : 0);
+    end
+    manager.close_group();
+    earlier = model.message_writes_seen;
+    wait_written(earlier + 4);
+    cycles(20);
+    for (int t = 0; t < SEGMENTS; t++)
+      check_register(t, REG_TILE_STATUS, "with a batch open");
+    check_register(TOP_NODE, REG_SEQ_STATUS, "with a batch open");
+    write_register(TOP_NODE, REG_COMMITTED, 32'h2);
+    check_register(TOP_NODE, REG_COMMITTED, "after a write while busy");
+    check_register(TOP_NODE, REG_UPDATE_ERROR, "after a write of C while busy");
+    update_gap_left = 0;
+    wait_settled();
+    write_register(TOP_NODE, REG_UPDATE_ERROR, 32'h0);
+    check_register(TOP_NODE, REG_UPDATE_ERROR, "after writing 0");
+    write_register(TOP_NODE, REG_UPDATE_ERROR, 32'h10);
+    check_register(TOP_NODE, REG_UPDATE_ERROR, "after clearing");
+    read_register(TOP_NODE, REG_ERROR_COUNT, value, refused);
+    if (refused || value < model.error_count || value > model.error_count + model.error_count_slack)
+      fail($sformatf("error count %0d, expected %0d to %0d", value, model.error_count,
+                     model.error_count + model.error_count_slack));
+    for (int t = 0; t < SEGMENTS; t++)
+      check_register(t, REG_TILE_STATUS, "after the commit");
+
+    // a full queue: single-insert groups, each waiting for its own commit
+    earlier = model.commit_count;
+    count = 0;
+    while (count < 40) begin
+      update_t group [$];
+      manager.random_group(1, 30, group);
+      foreach (group[j])
+        queue_update(group[j]);
+      count += group.size();
+    end
+    cycles(200);
+    read_register(TOP_NODE, REG_SEQ_STATUS, value, refused);
+    if (refused || value[3:0] < QUEUE_DEPTH - 1 || value[3:0] > QUEUE_DEPTH || value[6])
+      fail($sformatf("sequencer status %h with the queue full", value));
+    wait_settled(8000);
+    if (model.commit_count != earlier + count)
+      fail($sformatf("%0d commits for %0d groups", model.commit_count - earlier, count));
+    idle_read();
+    check_register(TOP_NODE, REG_COMMITTED);
+    check_register(TOP_NODE, REG_COMMIT_COUNT);
+    start_lookups(0);
+    cycles(LOOKUP_LATENCY + 4);
+    check_register(TOP_NODE, REG_LOOKUP_COUNT);
+  endtask
+
+  initial begin
+    wait (started);
+    power_up();
+    case (test_name)
+      "workload": run_workload();
+      "review": run_review();
+      "second_review": run_second_review();
+      "resets": run_resets();
+      "ring": run_ring();
+      "updates": run_updates();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
