@@ -1,0 +1,42 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.DEFAULT_GOAL := help
+
+BUILD := build
+THREADS ?= 8
+SIGNOFF_CORES ?= 4
+
+include flow/tile/tile.mk
+-include flow/top/top.mk
+
+.PHONY: help model ci ci-function-tile ci-function-top ci-early-tile ci-early-top tile top signoff
+
+help:
+	@echo "make ci        checks run on every landing"
+	@echo "make model     protocol model check (Rumur)"
+	@echo "make tile      tile through detailed placement"
+	@echo "make top       top through placement"
+
+model:
+	bash model/run_models.sh
+
+# function checks of each level
+ci-function-tile:
+	signoff run signoff/tsu_tile.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/ci/function_tile
+
+ci-function-top:
+	signoff run signoff/tsu_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/function_top
+
+# constraints and taps before routing
+ci-early-tile: tile-gpl
+	signoff run signoff/tsu_tile.toml --early $(TILE_GPL_ODB) -j $(SIGNOFF_CORES) --out $(BUILD)/ci/early_tile
+
+ci-early-top: top-synth
+	signoff run signoff/tsu_top.toml --early $(TOP_SYNTH_V) -j $(SIGNOFF_CORES) --out $(BUILD)/ci/early_top
+
+ci:
+	bash scripts/ci_checks.sh
+
+tile: tile-place
+
+top: top-place
