@@ -160,7 +160,12 @@ Update message
 --------------
 
 ``upd_data`` is taken in every cycle in which ``upd_valid`` and ``upd_ready``
-are both high. Bits 191 to 178 are ignored.
+are both high. Bits 191 to 178 are ignored. ``upd_ready`` comes from a register
+and does not depend on ``upd_valid``. It is 1 when the queue had a free place
+after the previous edge and the sequencer is out of reset, so it is 0 while
+the queue holds eight messages. A message offered while ``upd_ready`` is 0 is
+not taken. Messages are taken and applied in order, and none is lost or
+repeated.
 
 ========== ============ ==========================================================
 Bits       Field        Meaning
@@ -192,6 +197,9 @@ since the last command that it sent to any tile, commits (C becomes P and the
 batch is closed), sends a clear to every pending list, and then writes valid 0
 over each old copy of the batch, one per cycle. Lookups resolved from the
 commit on see the whole batch, and lookups resolved before it see none of it.
+The commit takes place at the first edge at which the batch is closed and D
+cycles have passed, that is ``c + 54`` for a last command loaded at edge
+``c``, and the clear goes out in the same command as the first invalidation.
 
 Lookups and updates of one key. The results of lookups of a key change once
 for each update of that key, at one place in the result stream: at the
@@ -202,19 +210,26 @@ hits in every result, with the old action up to the place and the new one
 after it, and a deleted key hits up to the place and misses after it. All
 keys of one batch change at the same result.
 
-A delete is applied alone. It does not advance C and does not toggle the
-parity. Its write of valid 0 is sent only once ``D`` cycles have passed since
-the last command sent to any tile, so that a lookup that saw an older copy
-still being invalidated in one tile also still sees the deleted entry in
-another.
+A delete is applied alone, and its last flag is ignored. It does not advance
+C and does not toggle the parity. Its write of valid 0 is sent only once ``D``
+cycles have passed since the last command sent to any tile, so that a lookup
+that saw an older copy still being invalidated in one tile also still sees
+the deleted entry in another. The write is sent at the first edge at which
+no batch is open or closing, the invalidations of the batch before have all
+been sent, and D cycles have passed.
 
 Group rules. A group may hold at most eight inserts, may not free a location
-(an old copy) at which it also writes a new copy, in either order, may not
-give an old copy whose version is P, and may not hold a delete. The sequencer
-checks each message against the open batch. A message that breaks a rule
-closes and commits the open batch first, sets the matching bit of the update
-error register, and increments the error count. An insert that broke a rule
-then opens the next batch, and a delete is applied as above.
+(an old copy) at which it also writes a new copy, in either order, may not give
+an old copy whose version is P, and may not hold a delete. The sequencer checks
+each message against the open batch. A message that breaks a rule closes and
+commits the open batch first, sets the matching bit of the update error
+register, and increments the error count. An insert that broke a rule then
+opens the next batch, and a delete is applied as above. When the first insert
+of a group breaks the rule of error bit 1, the batch that it opened commits
+without a write, so C advances once more. An insert whose old copy is its own
+new location breaks the rule of error bit 2 in any batch. It sets that bit, is
+counted and closes an open batch like any other, and is then dropped without a
+write.
 
 A location freed by one batch, or by a delete, may take a new copy in any
 later group. Commands reach each tile in the order sent, so the invalidation
