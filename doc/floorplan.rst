@@ -143,3 +143,190 @@ chain_balance      the clk chains differ by at most one flop
 chain_clocks       chains 0 to 19 hold only clk flops, chain 20 only ring_clk
 taps               every row holds a tap
 ================== ==============================================================
+
+Top floorplan
+=============
+
+The top is a rectangular die whose rows form an L. The arm runs along the
+south edge and holds the eight tile sites. The leg stands at the east end,
+over the full height of the die, and rises above the arm. The crook, above
+the arm and west of the leg, has no rows, and a routing obstruction on every
+layer from M1 to M9 keeps the top's wires and power grid out of it.
+``flow/top/floorplan.tcl`` derives every size below from the tile's abstract
+and the synthesized netlist, and writes them to
+``build/flow_top/reports/floorplan.txt``.
+
+Outline
+-------
+
+A tile origin stands on a multiple of 8.64 um in x and 0.192 um in y. 8.64 um
+is the least common multiple of the site width (0.054 um) and the track
+pitches of M1 to M9, and 0.192 um that of M4 and M6, so every tile pin lies on
+a track of the top and each port can sit on the track of the pin it serves.
+The die and core are in rows of 0.27 um. The core stands 0.54 um inside the
+die on its outer edges, so that no rail or strap crosses the die edge.
+
+============ ================================================ =====================
+Quantity     Rule                                             Value
+============ ================================================ =====================
+Tile         from the tile's abstract                         86.616 x 57.510 um
+Tile pitch   least multiple of 8.64 um that leaves a channel  95.040 um
+             of at least 3.36 um
+Channel      pitch less tile width, at most 12 um             8.424 um
+West margin  one step of 8.64 um, for the lookup port buffers 8.640 um
+Arm width    west margin plus eight pitches                   768.960 um
+South strip  4 um rounded up to 0.192 um, the tiles' y        4.032 um
+Arm height   south strip, tile and 24 um, rounded up to a row 85.590 um
+North strip  arm height less tile top                         24.048 um
+Die height   leg bump row (see Bumps) plus half a pad,        135.270 um
+             rounded up to a row
+Leg width    side of the square that holds the leg cells at   60.480 um
+             50 %, rounded up to 8.64 um
+Die          arm width plus leg width, by die height          829.440 x 135.270 um
+Crook        arm width, by die height less arm height         768.960 x 49.680 um
+============ ================================================ =====================
+
+The leg cells are the top's own cells outside the write distribution, with
+every flop counted at the area of its scan twin, 1,687.3 um2 for the current
+netlist. At 50 % a block of them leaves room for the clock tree, the repair
+and hold buffers and the port buffers of the east edge, which together add
+about a fifth of the cell area. The leg is as wide as the square of that
+block (58.1 um), because the sequencer's queue logic reaches every entry in
+one cycle and must stay compact. A leg only as wide as the column needs at
+50 % (25.92 um) stretched the sequencer over 130 um of height, and its queue
+write paths missed by 180 ps after global placement. The leg column holds
+20.6 % of cells, and its rise is set by the bump row that it must hold.
+
+Placement regions
+-----------------
+
+The top's units are held in regions, because the placer otherwise spreads the
+update sequencer along the east end of the north strip, where the strip's
+wires are busiest, and leaves the leg above the arm empty. A gate that drives
+only one member of a region joins that region. The legalizer keeps every
+other cell out of a region, so the detailed placement stage first adds each
+buffer that the repairs left inside a region to it.
+
+=============== ===================================== ===============================
+Region          Box                                   Members
+=============== ===================================== ===============================
+leg             the leg, full height                  ``u_update_seq``,
+                                                      ``u_resolver``, ``u_ring_node``,
+                                                      ``u_top_regs``, both reset
+                                                      synchronizers
+write_stage0..3 north strip, from 14 um west of the   ``u_write_dist/g_stage[k]``,
+                east edge of tile 7 - 2k to half a    the stage that serves tiles
+                channel east of it                    7 - 2k and 6 - 2k
+west            west margin, 2 um either side of      ``u_top_regs/lookup_west``,
+                kin_valid of tile 0                   which registers lkup_valid at
+                                                      its port
+=============== ===================================== ===============================
+
+The tiles' placement halo (half a channel in x, 0.5 um in y) removes every
+row from the channels, so the top places no cell there. The crook carries no
+placement blockage, because the global placer adds a blockage's area to every
+region and then diverges.
+
+Pins
+----
+
+====================== ====== ====== ================================================
+Ports                  Edge   Layers Place
+====================== ====== ====== ================================================
+mem_*                  south  M3, M5 under the tile pin on the same net, on its
+                                     layer and track
+lkup_*                 west   M4, M6 level with tile 0's kin_* pin on the same net
+scan, tiles 0 to 3     west   M4, M6 north strip, from 1 um above the tiles
+res_*; scan of tiles   east   M4, M6 from the south in that order, from 1 um above
+4 to 7 and of the top,               the south strip, 2 um between groups
+with scan_en; upd_*;
+ring_*, rst_n,
+ring_rst_n, ring_clk
+clk                    north  M5     middle of the leg
+====================== ====== ====== ================================================
+
+On the west and east edges the layers alternate from pin to pin, and pins
+of one layer stand 0.192 um apart. Scan ports are sorted by the tile that
+their net reaches. No port faces the crook.
+
+Power grid and bumps
+--------------------
+
+====== ============================== =============================================
+Layer  Straps                         Role
+====== ============================== =============================================
+M1, M2 0.018 um rails                 the top's own rows
+M7     0.544 um, pairs at 5.4 um      over the whole L, onto the tiles' M6 pins
+M8     2.0 um, pairs at 10 um         mesh
+M9     4.0 um, pairs at 50 um         one pair under each bump column, the block's
+                                      supply pins
+====== ============================== =============================================
+
+The rails join the M7 straps through via stacks, and the M7 straps join the
+tiles' M6 pins directly. V6 cuts stand on a 0.08 um pitch and V8 cuts on a
+0.114 um pitch, because the stock arrays break the spacing rules of the GDS
+deck there.
+
+Bumps stand on a 50 um checkerboard, VDD where column plus row is even. The
+highest row over the arm has its 16 um pad 0.5 um inside the arm (y = 27.09
+and 77.09 um), and the leg rises until the next row (127.09 um) has its whole
+pad over the leg. A bump column is centred on the leg (x = 49.2 um plus
+multiples of 50 um). Each column has a VDD strap 3.5 um west of its centre
+and a VSS strap 3.5 um east, so every pad lies over a strap of its own net.
+Bumps whose pad is not wholly over the L belong to the neighbour and are not
+used, which leaves 16 VDD and 17 VSS bumps. ``flow/top/bumps.tcl`` reads the
+grid origin from the floorplan database and writes
+``build/flow_top/bumps.toml``, which gives three feed points for each bump on
+its strap, 6 um apart, as ``power.sources`` for the sign-off configuration.
+It fails if a pad has no strap of its net under it.
+
+Scan chains of the top
+----------------------
+
+The scan swap rebuilds every DFFHQN and DFFLQN flop of the top as the SDFH or
+SDFL of the same drive and Vt under its name, with SE on ``scan_en``. The
+tiles' chains pass from the top's scan ports straight to the tile pins.
+
+========== ==================================================================
+Item       Rule
+========== ==================================================================
+Ports      the scan outputs that a tie cell drives and the scan inputs that
+           reach only buffers, in index order; the last pair (scan_in[180],
+           scan_out[180]) takes ring_clk and the others clk
+Clock      traced from each flop's clock pin back through buffers and clock
+           gates to its port
+Order      along bands 10 um tall, west to east and back, cut into equal
+           shares, so the clk chains differ by at most one flop
+Last flop  never a synchronizer's first stage (``first_stage``)
+Check      each chain is traced back from its scan output to its scan input
+           and must hold the flops it was given, at most 250
+========== ==================================================================
+
+Flow
+----
+
+Synthesis runs ORFS with the slang front end at the slow corner, with
+DFFHQx4 barred, tsu_tile as a black box and the hierarchy kept. The stages
+after it are the team's own scripts, each a fresh OpenROAD session that saves
+a database under ``build/flow_top/``. A stage runs again only when the
+content of its inputs or settings changes.
+
+============= ============================= ===========================================
+Target        Results                       Work
+============= ============================= ===========================================
+top-synth     1_synth.v                     ORFS synthesis
+top-views     views/tsu_tile.lef and        abstract and timing models of the placed
+              tsu_tile_slow, _fast, _typ    tile, one corner a session, from the tile
+              .lib                          SDC without set_driving_cell
+top-floorplan 2_1_floorplan.odb,            die, rows, tiles, regions, pins, taps,
+              bumps.toml, 2_2_scan_swap.odb power grid, bump list, scan flops
+top-place     3_1_global_place.odb,         port buffers and tie cells, global
+              3_2_scan_stitch.odb,          placement, design repair, chains, repair,
+              3_place.odb                   legalization, setup repair
+============= ============================= ===========================================
+
+The timing-driven placer runs with scan_en held at 0, because its repairs
+stop with RSZ-2008 on the 3,000 loads of the free net. The repairs after it
+run with scan_en free, so that its net is buffered for shift. Timing is
+reported in mode func at the slow corner, with the SDC's 5 % derates and
+uncertainty and ideal clocks, after global and after detailed placement.

@@ -1,0 +1,23 @@
+# parasitics
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+# The platform gives M8 and M9 no resistance, which stops power grid analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+
+proc report_placed_timing {stage} {
+  set report $::env(TOP_REPORTS)/${stage}_timing.rpt
+  set_case_analysis 0 [get_ports scan_en]
+  estimate_parasitics -placement
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
+  report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set summary [format "%s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, %d instances" \
+    $stage $setup_wns $setup_tns $hold_wns [llength [[ord::get_db_block] getInsts]]]
+  set out [open $::env(TOP_REPORTS)/${stage}_summary.txt w]
+  puts $out $summary
+  close $out
+  puts $summary
+}
