@@ -67,7 +67,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/tsu_ref_model.sv",
-  "macros": [],
+  "macros": [
+    "tsu_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/top/config.mk",
