@@ -14,7 +14,7 @@ for tool in rumur cc timeout; do
 done
 mkdir -p "$work"
 
-# constant NAME VALUE in a copy of a model; the constant must appear exactly once
+# set_constant FILE NAME VALUE, in a copy of a model that holds NAME once
 set_constant() {
   local file=$1 name=$2 value=$3
   if [ "$(grep -c "^  $name: " "$file")" != 1 ]; then
@@ -24,22 +24,25 @@ set_constant() {
   sed -i "s/^  $name: .*;/  $name: $value;/" "$file"
 }
 
-constant() {
-  sed -n "s/^  $2: \(.*\);/\1/p" "$1"
-}
-
 # run NAME EXPECT [expected failure text]
 run() {
   local name=$1 expect=$2 failure=${3:-}
   local log=$work/$name.log
+  local shown=${log#"$root"/}
   local status=0
+  local count=$threads
 
-  rumur --threads "$threads" --deadlock-detection stuck --output "$work/$name.c" "$work/$name.m" > "$work/$name.rumur.log" 2>&1 || {
-    echo "$name: FAIL, rumur did not translate the model (see $work/$name.rumur.log)"
+  # one thread gives the shortest counterexample, and the same one in every run
+  if [ "$expect" = fail ]; then
+    count=1
+  fi
+
+  rumur --threads "$count" --deadlock-detection stuck --output "$work/$name.c" "$work/$name.m" > "$work/$name.rumur.log" 2>&1 || {
+    echo "$name: FAIL, rumur did not translate the model (see ${shown%.log}.rumur.log)"
     return 1
   }
   cc -std=c11 -O2 -mcx16 -o "$work/$name" "$work/$name.c" -lpthread > "$work/$name.cc.log" 2>&1 || {
-    echo "$name: FAIL, the verifier did not compile (see $work/$name.cc.log)"
+    echo "$name: FAIL, the verifier did not compile (see ${shown%.log}.cc.log)"
     return 1
   }
 
@@ -52,7 +55,7 @@ run() {
     return 1
   fi
   if [ -z "$explored" ]; then
-    echo "$name: FAIL, no state count in $log (exit $status)"
+    echo "$name: FAIL, no state count in $shown (exit $status)"
     return 1
   fi
 
@@ -61,15 +64,15 @@ run() {
       echo "$name: PASS, $explored"
       return 0
     fi
-    echo "$name: FAIL, $(grep -m 1 -E 'failed|violated|deadlock' "$log" | sed 's/^[[:space:]]*//') (see $log)"
+    echo "$name: FAIL, $(grep -m 1 -E 'failed|violated|deadlock' "$log" | sed 's/^[[:space:]]*//') (see $shown)"
     return 1
   fi
 
   if [ "$status" = 1 ] && grep -q "$failure" "$log"; then
-    echo "$name: FAILS AS EXPECTED, $failure, $explored (trace in $log)"
+    echo "$name: FAILS AS EXPECTED, $failure, $explored (trace in $shown)"
     return 0
   fi
-  echo "$name: FAIL, the expected counterexample ($failure) was not found (exit $status, see $log)"
+  echo "$name: FAIL, the expected counterexample ($failure) was not found (exit $status, see $shown)"
   return 1
 }
 
@@ -89,7 +92,8 @@ set_constant "$work/messages_delete_early.m" DELETE_WAITS false
 run messages_delete_early fail "$mismatch" || result=1
 
 drain=$(sed -n 's/^ *localparam int DRAIN_CYCLES = \([0-9]*\);/\1/p' "$root/rtl/tsu_pkg.sv")
-if [ -z "$drain" ] || [ "$(constant "$root/model/tsu_pipeline.m" DRAIN_CYCLES)" != "$drain" ]; then
+model_drain=$(sed -n 's/^  DRAIN_CYCLES: \([0-9]*\);/\1/p' "$root/model/tsu_pipeline.m")
+if [ -z "$drain" ] || [ "$model_drain" != "$drain" ]; then
   echo "pipeline: FAIL, DRAIN_CYCLES of the model differs from tsu_pkg (${drain:-missing})"
   exit 1
 fi

@@ -830,6 +830,11 @@ ruleset t: tile_t do
       end;
     else
       l := c.loc;
+      if c.is_new then
+        assert !memory[l].valid "new copy written over an entry";
+        assert pending_parity[t] = c.parity | forall j: loc_t do tile_of(j) = t -> !pending[j] end
+          "new copy of a batch meets pending marks of another";
+      end;
       memory[l].valid := c.valid;
       if c.valid then
         memory[l].key := c.key;

@@ -337,6 +337,9 @@ ruleset send: 0..LOCS+1; enter: boolean do
           end;
         end;
         if north[t].write & tile_of(north[t].loc) = t & north[t].is_new then
+          assert !memory[north[t].loc].valid "new copy written over an entry";
+          assert pending_parity[t] = north[t].parity | forall j: loc_t do tile_of(j) = t -> !pending[j] end
+            "new copy of a batch meets pending marks of another";
           pending[north[t].loc] := true;
           pending_parity[t] := north[t].parity;
         end;

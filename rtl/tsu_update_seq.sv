@@ -31,16 +31,23 @@ module tsu_update_seq
   localparam int WAY_INDEX_BITS = $clog2(WAYS);
   localparam int LOC_BITS = SEGMENT_BITS + BUCKET_BITS + WAY_INDEX_BITS;
   localparam int STORED_BITS = UPD_OLD_VERSION_LSB + VERSION_BITS;
+  localparam int BUFFER_DEPTH = QUEUE_DEPTH - 1;
+  localparam int POINTER_BITS = $clog2(BUFFER_DEPTH);
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
   localparam int INSERT_BITS = $clog2(MAX_GROUP_INSERTS + 1);
-  localparam int SLOT_BITS_INDEX = $clog2(MAX_GROUP_INSERTS);
+  localparam int ENTRY_INDEX_BITS = $clog2(MAX_GROUP_INSERTS);
   localparam int DRAIN_BITS = $clog2(DRAIN_CYCLES + 1);
 
   // a location is {way, bucket, segment}, as laid out in the message
   typedef logic [LOC_BITS-1:0] location_t;
 
-  logic [STORED_BITS-1:0] queue_data [QUEUE_DEPTH];
-  logic [COUNT_BITS-1:0] queue_count;
+  // the queue is a head register behind a buffer of seven messages
+  logic [STORED_BITS-1:0] buffer_data [BUFFER_DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0] buffer_count;
+  logic head_valid;
+  logic [STORED_BITS-1:0] head;
 
   logic [INSERT_BITS-1:0] inserts;
   logic batch_closed;
@@ -50,8 +57,7 @@ module tsu_update_seq
   location_t freed_location [MAX_GROUP_INSERTS];
   logic [DRAIN_BITS-1:0] drain_count;
 
-  // head of the queue
-  logic head_valid;
+  // head message
   logic head_delete;
   logic head_last;
   logic head_has_old;
@@ -59,13 +65,12 @@ module tsu_update_seq
   location_t head_old_location;
   logic [VERSION_BITS-1:0] head_old_version;
 
-  assign head_valid = queue_count != '0;
-  assign head_delete = queue_data[0][UPD_OPCODE_BIT] == 1'(OPCODE_DELETE);
-  assign head_last = queue_data[0][UPD_LAST_BIT];
-  assign head_has_old = queue_data[0][UPD_HAS_OLD_BIT];
-  assign head_new_location = queue_data[0][UPD_NEW_SEGMENT_LSB +: LOC_BITS];
-  assign head_old_location = queue_data[0][UPD_OLD_SEGMENT_LSB +: LOC_BITS];
-  assign head_old_version = queue_data[0][UPD_OLD_VERSION_LSB +: VERSION_BITS];
+  assign head_delete = head[UPD_OPCODE_BIT] == 1'(OPCODE_DELETE);
+  assign head_last = head[UPD_LAST_BIT];
+  assign head_has_old = head[UPD_HAS_OLD_BIT];
+  assign head_new_location = head[UPD_NEW_SEGMENT_LSB +: LOC_BITS];
+  assign head_old_location = head[UPD_OLD_SEGMENT_LSB +: LOC_BITS];
+  assign head_old_version = head[UPD_OLD_VERSION_LSB +: VERSION_BITS];
 
   // batch state
   logic [VERSION_BITS-1:0] next_version;
@@ -79,8 +84,8 @@ module tsu_update_seq
   assign drained = drain_count >= DRAIN_BITS'(DRAIN_CYCLES - 1);
   assign commit = batch_open && batch_closed && drained;
   assign taking = head_valid && !batch_closed && !invalidating;
-  assign idle = !head_valid && !batch_open && (freed_valid == '0) && (drain_count == DRAIN_BITS'(DRAIN_CYCLES));
-  assign queue_depth = queue_count;
+  assign idle = !head_valid && (buffer_count == '0) && !batch_open && (freed_valid == '0) && (drain_count == DRAIN_BITS'(DRAIN_CYCLES));
+  assign queue_depth = buffer_count + COUNT_BITS'(head_valid);
 
   // group rule checks
   logic [MAX_GROUP_INSERTS-1:0] freed_match;
@@ -136,7 +141,7 @@ module tsu_update_seq
   assign errors[4] = version_write && !idle;
 
   // invalidation of the first freed location
-  logic [SLOT_BITS_INDEX-1:0] first_freed;
+  logic [ENTRY_INDEX_BITS-1:0] first_freed;
   location_t invalid_location;
   logic invalidate;
 
@@ -144,7 +149,7 @@ module tsu_update_seq
     first_freed = '0;
     for (int i = MAX_GROUP_INSERTS - 1; i >= 0; i--) begin
       if (freed_valid[i]) begin
-        first_freed = SLOT_BITS_INDEX'(i);
+        first_freed = ENTRY_INDEX_BITS'(i);
       end
     end
   end
@@ -170,40 +175,57 @@ module tsu_update_seq
 
   always_comb begin
     new_copy = '0;
-    new_copy[WAY_KEY_LSB +: KEY_BITS] = queue_data[0][UPD_KEY_LSB +: KEY_BITS];
+    new_copy[WAY_KEY_LSB +: KEY_BITS] = head[UPD_KEY_LSB +: KEY_BITS];
     new_copy[WAY_VALID_BIT] = 1'b1;
     new_copy[WAY_VERSION_LSB +: VERSION_BITS] = next_version;
-    new_copy[WAY_ACTION_LSB +: ACTION_BITS] = queue_data[0][UPD_ACTION_LSB +: ACTION_BITS];
+    new_copy[WAY_ACTION_LSB +: ACTION_BITS] = head[UPD_ACTION_LSB +: ACTION_BITS];
   end
 
   // queue
   logic push;
-  logic [COUNT_BITS-1:0] count_next;
+  logic head_load;
+  logic head_valid_next;
+  logic [COUNT_BITS-1:0] buffer_count_next;
+  logic [COUNT_BITS-1:0] depth_next;
 
   assign push = upd_valid && upd_ready;
-  assign count_next = queue_count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+  assign head_load = (buffer_count != '0) && (!head_valid || pop);
+  assign head_valid_next = head_load || (head_valid && !pop);
+  assign buffer_count_next = buffer_count + COUNT_BITS'(push) - COUNT_BITS'(head_load);
+  assign depth_next = buffer_count_next + COUNT_BITS'(head_valid_next);
 
-  // The free slot takes upd_data in every ready cycle, whether upd_valid is
-  // set or not, so the late upd_valid steers only the count.
+  // the free slot takes upd_data in every ready cycle, whether upd_valid is
+  // set or not, so the late upd_valid steers only the pointer and the count.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (upd_ready && (pop ? queue_count == COUNT_BITS'(i + 1) : queue_count == COUNT_BITS'(i))) begin
-        queue_data[i] <= upd_data[STORED_BITS-1:0];
-      end
-      else if (pop && i < QUEUE_DEPTH - 1) begin
-        queue_data[i] <= queue_data[(i + 1) % QUEUE_DEPTH];
-      end
+    if (upd_ready) begin
+      buffer_data[write_pointer] <= upd_data[STORED_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head <= buffer_data[read_pointer];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_count <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      buffer_count <= '0;
+      head_valid <= 1'b0;
       upd_ready <= 1'b0;
     end
     else begin
-      queue_count <= count_next;
-      upd_ready <= count_next < COUNT_BITS'(QUEUE_DEPTH);
+      if (push) begin
+        write_pointer <= (write_pointer == POINTER_BITS'(BUFFER_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (head_load) begin
+        read_pointer <= (read_pointer == POINTER_BITS'(BUFFER_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      buffer_count <= buffer_count_next;
+      head_valid <= head_valid_next;
+      upd_ready <= depth_next < COUNT_BITS'(QUEUE_DEPTH);
     end
   end
 
@@ -237,8 +259,8 @@ module tsu_update_seq
         end
         if (accept) begin
           inserts <= inserts + 1'b1;
-          new_valid[inserts[SLOT_BITS_INDEX-1:0]] <= 1'b1;
-          freed_valid[inserts[SLOT_BITS_INDEX-1:0]] <= head_has_old;
+          new_valid[inserts[ENTRY_INDEX_BITS-1:0]] <= 1'b1;
+          freed_valid[inserts[ENTRY_INDEX_BITS-1:0]] <= head_has_old;
         end
       end
 
@@ -262,8 +284,8 @@ module tsu_update_seq
   // locations need no reset, their valid bits qualify them
   always_ff @(posedge clk) begin
     if (accept) begin
-      new_location[inserts[SLOT_BITS_INDEX-1:0]] <= head_new_location;
-      freed_location[inserts[SLOT_BITS_INDEX-1:0]] <= head_old_location;
+      new_location[inserts[ENTRY_INDEX_BITS-1:0]] <= head_new_location;
+      freed_location[inserts[ENTRY_INDEX_BITS-1:0]] <= head_old_location;
     end
   end
 
