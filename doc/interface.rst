@@ -134,7 +134,11 @@ The resolver first drops every slot that is pending with the parity of the
 open batch, while a batch is open. Of the remaining slots with hit set, it
 picks the one of the newest version, the smallest ``(C - v) mod 8``. With the
 lookup enable at 0, every result is a miss. A miss gives ``res_hit`` = 0 and
-``res_action`` = ``res_segment`` = 0.
+``res_action`` = ``res_segment`` = 0. While ``res_valid`` is 0 the other result
+outputs hold the last result. A core reset clears ``res_hit``, ``res_action``
+and ``res_segment`` and leaves ``res_meta`` as it was. The lookup count (top
+register 0x06) takes in each lookup that tile 0 accepts, three cycles after it
+is presented.
 
 The same ``key_mask`` must be written to all eight tiles whenever the lookup
 enable is 1. With differing masks two different stored keys can match one
