@@ -41,19 +41,19 @@ module tsu_top
 );
 
   // resets
-  logic core_rst_n;
-  logic ring_core_rst_n;
+  logic sync_rst_n;
+  logic ring_sync_rst_n;
 
   tsu_reset_sync u_rst_sync (
     .clk(clk),
     .async_rst_n(rst_n),
-    .sync_rst_n(core_rst_n)
+    .sync_rst_n(sync_rst_n)
   );
 
   tsu_reset_sync u_ring_rst_sync (
     .clk(ring_clk),
     .async_rst_n(ring_rst_n),
-    .sync_rst_n(ring_core_rst_n)
+    .sync_rst_n(ring_sync_rst_n)
   );
 
   // update sequencer
@@ -77,7 +77,7 @@ module tsu_top
 
   tsu_update_seq u_update_seq (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(sync_rst_n),
     .upd_valid(upd_valid),
     .upd_data(upd_data),
     .upd_ready(upd_ready),
@@ -111,7 +111,7 @@ module tsu_top
 
   tsu_write_dist u_write_dist (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(sync_rst_n),
     .scan_en(scan_en),
     .cmd_valid(cmd_valid),
     .cmd_new(cmd_new),
@@ -139,9 +139,9 @@ module tsu_top
 
   tsu_ring_node u_ring_node (
     .ring_clk(ring_clk),
-    .ring_rst_n(ring_core_rst_n),
+    .ring_rst_n(ring_sync_rst_n),
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(sync_rst_n),
     .node_id(RING_NODE_BITS'(TOP_NODE)),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
@@ -155,7 +155,7 @@ module tsu_top
 
   // ring return, one ring_clk register at the leg so that ring_out leaves from a flop
   always_ff @(posedge ring_clk) begin
-    if (!ring_core_rst_n)
+    if (!ring_sync_rst_n)
       ring_out_valid <= 1'b0;
     else
       ring_out_valid <= ring_valid[0];
@@ -170,7 +170,7 @@ module tsu_top
 
   tsu_top_regs u_top_regs (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(sync_rst_n),
     .reg_write(reg_write),
     .reg_address(reg_address),
     .reg_write_data(reg_write_data),
@@ -492,7 +492,7 @@ module tsu_top
   // resolver
   tsu_resolver u_resolver (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(sync_rst_n),
     .scan_en(scan_en),
     .kout_valid(chain_valid[SEGMENTS]),
     .kout_meta(chain_meta[SEGMENTS]),
