@@ -57,13 +57,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=review",
-      "+test=second_review",
-      "+test=resets",
-      "+test=ring",
-      "+test=updates +seed=1",
-      "+test=updates +seed=2"
+      "+test=workload +seed=1",
+      "+test=review +seed=2",
+      "+test=second_review +seed=3",
+      "+test=counterexamples +seed=4",
+      "+test=resets +seed=5",
+      "+test=resets +seed=6",
+      "+test=ring +seed=7",
+      "+test=updates +seed=8",
+      "+test=updates +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,8 +6,12 @@ package tsu_ref_model_pkg;
   localparam int LOCATIONS = SEGMENTS * BUCKETS * WAYS;
   localparam longint FAR = 64'sd1 << 60;
 
-  // A commit is expected at most this many cycles after the drain time has run out. The
-  // specification says the sequencer commits once D cycles have passed, without a bound.
+  // The resolver reads C two cycles before the result leaves, so a commit at edge c is first
+  // seen by the lookup taken at c - COMMIT_SEEN.
+  localparam int COMMIT_SEEN = LOOKUP_LATENCY - 2;
+
+  // A batch closed early by a broken rule commits once the offending message is taken from the
+  // queue, which the ports do not show. Its commit is expected within this many cycles.
   localparam int COMMIT_SLACK = 8;
 
   typedef logic [KEY_BITS-1:0] key_t;
@@ -136,6 +140,7 @@ package tsu_ref_model_pkg;
     int committed;
     bit enable;
     bit closed;
+    bit closed_early;
     int new_total;
     int new_seen;
     longint last_new_issue;
@@ -147,6 +152,7 @@ package tsu_ref_model_pkg;
       this.kind = kind;
       this.id = id;
       closed = kind != VIEW_COMMIT;
+      closed_early = 0;
       new_total = 0;
       new_seen = 0;
       last_new_issue = -FAR;
@@ -155,13 +161,18 @@ package tsu_ref_model_pkg;
       forced_from = FAR;
     endfunction
 
+    // first lookup that a commit closed by the last flag reaches: C changes D cycles after the
+    // last new copy was issued
+    function longint commit_point();
+      return last_new_issue + DRAIN_CYCLES - COMMIT_SEEN;
+    endfunction
+
     // may the lookup taken at edge k see this change
     function bit available(longint k);
       case (kind)
         VIEW_COMMIT:
-          return closed && new_seen == new_total && k >= avail_from
-                 && k >= last_new_issue + DRAIN_CYCLES - LOOKUP_LATENCY - 2
-                 && k >= close_edge - LOOKUP_LATENCY + 1;
+          return closed && new_seen == new_total && k >= avail_from && k >= commit_point()
+                 && k >= close_edge - COMMIT_SEEN;
         VIEW_DELETE:
           return new_seen == 1 && k >= avail_from;
         default:
@@ -173,8 +184,10 @@ package tsu_ref_model_pkg;
     function bit forced(longint k);
       if (k >= forced_from)
         return 1;
+      if (kind == VIEW_COMMIT && closed && !closed_early && new_seen == new_total)
+        return k >= commit_point();
       if (kind == VIEW_COMMIT && closed && new_total > 0 && new_seen == new_total)
-        return k >= larger(last_new_issue + DRAIN_CYCLES, close_edge) + COMMIT_SLACK - LOOKUP_LATENCY;
+        return k >= larger(commit_point(), close_edge - COMMIT_SEEN) + COMMIT_SLACK;
       if (kind == VIEW_DELETE && new_seen == 1)
         return k >= avail_from;
       return 0;
@@ -183,9 +196,11 @@ package tsu_ref_model_pkg;
 
   class tsu_ref_model;
 
-    // tile configuration
+    // tile configuration, and as it was before the last write to each tile
     logic [INDEX_BITS-1:0] select_mask [SEGMENTS][BUCKET_BITS];
     key_t key_mask [SEGMENTS];
+    logic [INDEX_BITS-1:0] previous_select_mask [SEGMENTS][BUCKET_BITS];
+    key_t previous_key_mask [SEGMENTS];
     int pending_count [SEGMENTS];
     bit pending_parity [SEGMENTS];
 
@@ -244,9 +259,12 @@ package tsu_ref_model_pkg;
 
     function void core_reset();
       for (int t = 0; t < SEGMENTS; t++) begin
-        for (int i = 0; i < BUCKET_BITS; i++)
+        for (int i = 0; i < BUCKET_BITS; i++) begin
           select_mask[t][i] = '0;
+          previous_select_mask[t][i] = '0;
+        end
         key_mask[t] = '0;
+        previous_key_mask[t] = '0;
         pending_count[t] = 0;
         pending_parity[t] = 0;
       end
@@ -293,6 +311,15 @@ package tsu_ref_model_pkg;
       masked = key & key_mask[tile];
       for (int i = 0; i < BUCKET_BITS; i++)
         bucket[i] = ^(masked[INDEX_BITS-1:0] & select_mask[tile][i]);
+      return bucket;
+    endfunction
+
+    function bucket_t previous_bucket_of(int tile, key_t key);
+      key_t masked;
+      bucket_t bucket;
+      masked = key & previous_key_mask[tile];
+      for (int i = 0; i < BUCKET_BITS; i++)
+        bucket[i] = ^(masked[INDEX_BITS-1:0] & previous_select_mask[tile][i]);
       return bucket;
     endfunction
 
@@ -483,13 +510,14 @@ package tsu_ref_model_pkg;
       batch_view = add_view(VIEW_COMMIT);
     endfunction
 
-    function void close_batch(longint cycle);
+    function void close_batch(longint cycle, bit early);
       way_entry_t empty;
       empty = '0;
       committed = batch_version;
       commit_count = (commit_count + 1) & 16'hffff;
       batch_view.committed = committed;
       batch_view.closed = 1;
+      batch_view.closed_early = early;
       batch_view.close_edge = cycle;
       foreach (batch_old[i]) begin
         command_t c;
@@ -536,7 +564,7 @@ package tsu_ref_model_pkg;
       if (u.is_delete) begin
         view_change v;
         if (batch_open) begin
-          close_batch(cycle);
+          close_batch(cycle, 1);
           flag_error(3);
         end
         v = add_view(VIEW_DELETE);
@@ -553,7 +581,7 @@ package tsu_ref_model_pkg;
       if (u.has_old && old_location == new_location) begin
         messages_accepted--;
         if (batch_open)
-          close_batch(cycle);
+          close_batch(cycle, 1);
         flag_error(2);
         return;
       end
@@ -568,7 +596,7 @@ package tsu_ref_model_pkg;
         else if (listed(batch_freed, new_location) || (u.has_old && listed(batch_new, old_location)))
           broken = 2;
         if (broken >= 0) begin
-          close_batch(cycle);
+          close_batch(cycle, 1);
           flag_error(broken);
         end
       end
@@ -578,7 +606,7 @@ package tsu_ref_model_pkg;
       if (!batch_open) begin
         open_batch();
         if (broken < 0 && u.has_old && u.old_version == batch_version) begin
-          close_batch(cycle);
+          close_batch(cycle, 1);
           flag_error(1);
           open_batch();
         end
@@ -606,7 +634,7 @@ package tsu_ref_model_pkg;
         batch_view.changes.push_back('{old_location, empty});
       end
       if (u.last)
-        close_batch(cycle);
+        close_batch(cycle, 0);
     endfunction
 
     // a write seen on mem_wr_* of one tile at an edge
@@ -763,6 +791,9 @@ package tsu_ref_model_pkg;
     function void write_register(int node, int address, logic [31:0] data, bit sequencer_idle, longint cycle);
       view_change v;
       if (node < SEGMENTS) begin
+        for (int i = 0; i < BUCKET_BITS; i++)
+          previous_select_mask[node][i] = select_mask[node][i];
+        previous_key_mask[node] = key_mask[node];
         if (address < REG_KEY_MASK_BASE - 4) begin
           int word;
           logic [KEY_BITS-1:0] wide;

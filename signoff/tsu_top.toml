@@ -77,7 +77,9 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,seed=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 [vars]
 tile_views = "build/flow_tile/views"

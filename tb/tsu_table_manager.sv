@@ -42,8 +42,8 @@ package tsu_tb_pkg;
     bit pinned;
   } table_entry_t;
 
-  // The table manager: keeps its own copy of where every key lives and which ways are free, and
-  // writes groups that keep the group rules unless a test breaks one on purpose.
+  // The table manager keeps its own copy of where every key lives and which ways are free. Its
+  // groups keep the group rules unless a test breaks one on purpose.
   class tsu_table_manager;
     tsu_ref_model model;
     tsu_random random;
@@ -53,7 +53,6 @@ package tsu_tb_pkg;
     key_t key_mask;
 
     // group being written
-    bit group_open;
     int group_version;
     int group_inserts;
     int group_new [$];
@@ -67,7 +66,6 @@ package tsu_tb_pkg;
         occupied[i] = 0;
       version = 0;
       key_mask = '1;
-      group_open = 0;
     endfunction
 
     function int add_key();
@@ -115,7 +113,7 @@ package tsu_tb_pkg;
       return 0;
     endfunction
 
-    // straight into the memories, committed under version 0
+    // straight into the memories, committed under the current version
     function bit preload(int index, int segment, output way_entry_t word, input int way = -1);
       if (way < 0)
         way = free_way(index, segment);
@@ -161,7 +159,6 @@ package tsu_tb_pkg;
     endfunction
 
     function void open_group();
-      group_open = 1;
       group_version = (version + 1) % VERSIONS;
       group_inserts = 0;
       group_new.delete();
@@ -173,7 +170,6 @@ package tsu_tb_pkg;
       foreach (group_freed[i])
         occupied[group_freed[i]] = 0;
       version = group_version;
-      group_open = 0;
       group_new.delete();
       group_freed.delete();
       group_entries.delete();
@@ -282,10 +278,8 @@ package tsu_tb_pkg;
         if (insert(index, random.below(SEGMENTS), random.percent(50), message))
           messages.push_back(message);
       end
-      if (group_inserts == 0) begin
-        group_open = 0;
+      if (group_inserts == 0)
         return;
-      end
       messages[messages.size() - 1].last = 1;
       close_group();
     endfunction

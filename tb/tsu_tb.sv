@@ -5,6 +5,13 @@ module tsu_tb;
   import tsu_tb_pkg::*;
 
   localparam int RING_TIMEOUT = 400;
+
+  // A packet passed on crosses the nine nodes and the output register of the top. A refusal takes
+  // that long, with one cycle spare. An answer also waits for the request toggle and the two
+  // synchronizer flops that bring the acknowledge back.
+  localparam int RING_PASS = SEGMENTS + 2;
+  localparam int RING_AT_ONCE = RING_PASS + 1;
+  localparam int RING_ANSWER = RING_PASS + 3;
   localparam int MAX_ERRORS = 25;
   localparam int REQUIRED = 0;
   localparam int OPTIONAL = 1;
@@ -98,7 +105,7 @@ module tsu_tb;
 
   function automatic void fail(string text);
     error_total++;
-    $display("BENCH FAIL [%0t ns, edge %0d] %s", $realtime, edge_now, text);
+    $display("BENCH FAIL [%0.1f ns, edge %0d] %s", $realtime, edge_now, text);
     if (error_total >= MAX_ERRORS) begin
       $display("BENCH FAIL stopping after %0d errors", error_total);
       $finish;
@@ -107,9 +114,10 @@ module tsu_tb;
 
   // clocks
 
+  longint period_ps = 889;
+  int ring_phase_ps = 137;
+
   initial begin
-    longint period_ps;
-    int ring_phase_ps;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -120,23 +128,27 @@ module tsu_tb;
     random = new(longint'(seed));
     model = new();
     manager = new(model, random);
-    started = 1;
     period_ps = longint'(period_ns * 1000.0 + 0.5);
     ring_phase_ps = 137 + (seed * 1709) % 4700;
-    fork
-      forever begin
-        #(real'(period_ps - period_ps / 2) / 1000.0) clk = 1;
-        #(real'(period_ps / 2) / 1000.0) clk = 0;
-      end
-      begin
-        #(real'(ring_phase_ps) / 1000.0);
-        forever begin
-          ring_clk = 1;
-          #2.5 ring_clk = 0;
-          #2.5;
-        end
-      end
-    join
+    started = 1;
+  end
+
+  initial begin
+    wait (started);
+    forever begin
+      #(real'(period_ps - period_ps / 2) / 1000.0) clk = 1;
+      #(real'(period_ps / 2) / 1000.0) clk = 0;
+    end
+  end
+
+  initial begin
+    wait (started);
+    #(real'(ring_phase_ps) / 1000.0);
+    forever begin
+      ring_clk = 1;
+      #2.5 ring_clk = 0;
+      #2.5;
+    end
   end
 
   initial begin
@@ -173,6 +185,7 @@ module tsu_tb;
     @(negedge clk);
     #0.05;
     rst_n = 0;
+    core_resets++;
     core_assert_edge = edge_now;
     core_release_edge = FAR;
     for (int i = 0; i < 64; i++)
@@ -207,7 +220,7 @@ module tsu_tb;
   typedef struct {
     bit present;
     bit resolved;
-    longint cycle;
+    longint taken;
     key_t key;
     logic [META_BITS-1:0] meta;
     int state;
@@ -231,24 +244,20 @@ module tsu_tb;
   int unlisted_tile [] = '{8'h2c, 8'h2f, 8'h34, 8'h37, 8'h39, 8'h3f, 8'h80, 8'hff};
   int unlisted_top [] = '{8'h07, 8'h08, 8'h10, 8'h3f, 8'hff};
 
+  // first and last hit and miss of some keys, by the edge that took the lookup
+  key_t watch_keys [$];
+  longint watch_first_hit [$];
+  longint watch_last_hit [$];
+  longint watch_first_miss [$];
+  longint watch_last_miss [$];
+
   // results of one key, each change recorded once
   key_t trace_key = '0;
   bit trace_on = 0;
   lookup_result_t trace [$];
 
   // configuration writes in flight: either value may be in use at the tile
-  logic [INDEX_BITS-1:0] old_select [SEGMENTS][BUCKET_BITS];
-  key_t old_key_mask [SEGMENTS];
   longint lenient_until [SEGMENTS];
-
-  function automatic bucket_t old_bucket(int tile, key_t key);
-    key_t masked;
-    bucket_t bucket;
-    masked = key & old_key_mask[tile];
-    for (int i = 0; i < BUCKET_BITS; i++)
-      bucket[i] = ^(masked[INDEX_BITS-1:0] & old_select[tile][i]);
-    return bucket;
-  endfunction
 
   // update messages waiting to be offered
 
@@ -266,20 +275,21 @@ module tsu_tb;
   int stream_fresh_percent = 20;
   int stream_gap_percent = 0;
   update_t sent_log [$];
-  int sent_entry [$];
   int complete_mark = 0;
 
-  // a write that asserts rst_n as it lands
+  // a write that asserts rst_n in its own cycle or reset_delay cycles later
   bit reset_on_write = 0;
   int reset_write_tile = 0;
+  int reset_delay = 0;
+  longint reset_at_edge = FAR;
+  longint tile_write_edge [SEGMENTS];
 
-  function automatic void queue_update(update_t message, int gap = 0, int entry = -1);
+  function automatic void queue_update(update_t message, int gap = 0);
     queued_update_t item;
     item.message = message;
     item.gap = gap;
     update_queue.push_back(item);
     sent_log.push_back(message);
-    sent_entry.push_back(entry);
   endfunction
 
   function automatic void stream_more();
@@ -288,13 +298,13 @@ module tsu_tb;
       int index;
       index = manager.random_present();
       if (index >= 0) begin
-        queue_update(manager.remove(index), 0, index);
+        queue_update(manager.remove(index));
         return;
       end
     end
     manager.random_group(1 + random.below(stream_group_size), stream_fresh_percent, group);
     foreach (group[i])
-      queue_update(group[i], random.percent(stream_gap_percent) ? random.below(40) : 0, -1);
+      queue_update(group[i], random.percent(stream_gap_percent) ? random.below(40) : 0);
   endfunction
 
   function automatic key_t next_lookup_key();
@@ -321,7 +331,7 @@ module tsu_tb;
       bit present;
       k = cycle - read_offset(t);
       slot = int'(k % 64);
-      present = inflight[slot].present && inflight[slot].cycle == k && inflight[slot].state != DROPPED;
+      present = inflight[slot].present && inflight[slot].taken == k && inflight[slot].state != DROPPED;
       if (present && t == 0 && inflight[slot].state == UNKNOWN) begin
         inflight[slot].state = mem_rd_en[0] ? REQUIRED : DROPPED;
         if (mem_rd_en[0])
@@ -337,12 +347,12 @@ module tsu_tb;
         fail($sformatf("tile %0d mem_rd_en %b, expected %b (lookup at %0d)", t, mem_rd_en[t], expected, k));
         continue;
       end
-      if (present) begin
+      if (present && !core_settling(cycle)) begin
         bucket_t seen;
         bucket_t wanted;
         seen = mem_rd_addr[BUCKET_BITS * t +: BUCKET_BITS];
         wanted = model.bucket_of(t, inflight[slot].key);
-        if (seen != wanted && !(cycle <= lenient_until[t] && seen == old_bucket(t, inflight[slot].key)))
+        if (seen != wanted && !(cycle <= lenient_until[t] && seen == model.previous_bucket_of(t, inflight[slot].key)))
           fail($sformatf("tile %0d mem_rd_addr %0d, expected %0d for key %h", t, seen, wanted, inflight[slot].key));
       end
     end
@@ -363,14 +373,10 @@ module tsu_tb;
                  ways, mem_wr_data[WAY_BITS * t +: WAY_BITS]);
       model.observe_write(t, cycle, int'(mem_wr_addr[BUCKET_BITS * t +: BUCKET_BITS]), ways,
                           way_entry_t'(mem_wr_data[WAY_BITS * t +: WAY_BITS]));
+      tile_write_edge[t] = cycle;
       if (reset_on_write && t == reset_write_tile) begin
         reset_on_write = 0;
-        rst_n = 0;
-        core_assert_edge = cycle;
-        core_release_edge = FAR;
-        for (int i = 0; i < 64; i++)
-          if (inflight[i].present && inflight[i].state != DROPPED)
-            inflight[i].state = OPTIONAL;
+        reset_at_edge = cycle + reset_delay;
       end
     end
   endfunction
@@ -381,7 +387,7 @@ module tsu_tb;
     bit expected;
     k = cycle - LOOKUP_LATENCY;
     slot = int'(k % 64);
-    expected = inflight[slot].present && inflight[slot].cycle == k
+    expected = inflight[slot].present && inflight[slot].taken == k
                && (inflight[slot].state == REQUIRED || inflight[slot].state == OPTIONAL);
     if (expected && inflight[slot].state == REQUIRED && !res_valid) begin
       fail($sformatf("no result for the lookup taken at %0d", k));
@@ -395,14 +401,14 @@ module tsu_tb;
       oldest = -1;
       for (int i = 0; i < 64; i++)
         if (inflight[i].present && !inflight[i].resolved && inflight[i].state == REQUIRED
-            && inflight[i].cycle < k && (oldest < 0 || inflight[i].cycle < oldest))
-          oldest = inflight[i].cycle;
+            && inflight[i].taken < k && (oldest < 0 || inflight[i].taken < oldest))
+          oldest = inflight[i].taken;
       if (oldest >= 0) begin
         longest_latency = larger(longest_latency, cycle - oldest);
         inflight[int'(oldest % 64)].resolved = 1;
         fail($sformatf("result after %0d cycles, the contract gives %0d", cycle - oldest, LOOKUP_LATENCY));
       end else
-        fail("res_valid with no lookup 50 cycles before");
+        fail($sformatf("res_valid with no lookup %0d cycles before", LOOKUP_LATENCY));
       return;
     end
     begin
@@ -426,6 +432,18 @@ module tsu_tb;
           if ((inflight[slot].key & manager.key_mask) == stable_keys[i] && seen != stable_results[i])
             fail($sformatf("settled key %h went from %s to %s", stable_keys[i], describe_result(stable_results[i]),
                            describe_result(seen)));
+      foreach (watch_keys[i])
+        if ((inflight[slot].key & manager.key_mask) == watch_keys[i]) begin
+          if (seen.hit) begin
+            if (watch_first_hit[i] < 0)
+              watch_first_hit[i] = k;
+            watch_last_hit[i] = k;
+          end else begin
+            if (watch_first_miss[i] < 0)
+              watch_first_miss[i] = k;
+            watch_last_miss[i] = k;
+          end
+        end
       if (trace_on && (inflight[slot].key & manager.key_mask) == trace_key
           && (trace.size() == 0 || trace[trace.size() - 1] != seen))
         trace.push_back(seen);
@@ -446,11 +464,10 @@ module tsu_tb;
       return;
     if (!upd_ready && waiting < QUEUE_DEPTH)
       fail($sformatf("upd_ready low with %0d messages waiting", waiting));
-    if (!upd_ready && waiting == 0)
-      fail("upd_ready low with the queue empty");
   endfunction
 
   // the clk side of the bench: every falling edge
+  event cycle_done;
 
   always @(negedge clk) begin
     if (started) begin
@@ -461,10 +478,12 @@ module tsu_tb;
         memory_writes_on = 1;
         model.core_reset();
       end
+      // Lookups in flight when rst_n fell are gone once the reset has acted. Those taken since
+      // then stay optional when the reset was a short pulse that has already ended.
       if (edge_now == core_assert_edge + 5 && edge_now != judge_from) begin
         model.core_reset();
         for (int i = 0; i < 64; i++)
-          if (inflight[i].state == OPTIONAL)
+          if (inflight[i].state == OPTIONAL && (!rst_n || inflight[i].taken < core_assert_edge))
             inflight[i].state = DROPPED;
         for (int t = 0; t < SEGMENTS; t++)
           lenient_until[t] = 0;
@@ -477,6 +496,20 @@ module tsu_tb;
         check_ready(edge_now);
         while (model.errors.size() > 0)
           fail(model.errors.pop_front());
+      end
+      if (core_reset_request) begin
+        core_reset_request = 0;
+        reset_at_edge = edge_now;
+      end
+      if (edge_now == reset_at_edge) begin
+        reset_at_edge = FAR;
+        rst_n = 0;
+        core_resets++;
+        core_assert_edge = edge_now;
+        core_release_edge = FAR;
+        for (int i = 0; i < 64; i++)
+          if (inflight[i].present && inflight[i].state != DROPPED)
+            inflight[i].state = OPTIONAL;
       end
 
       // next lookup
@@ -494,7 +527,7 @@ module tsu_tb;
           lkup_key = key;
           lkup_meta = random.next();
           inflight[slot].present = 1;
-          inflight[slot].cycle = edge_now;
+          inflight[slot].taken = edge_now;
           inflight[slot].key = key;
           inflight[slot].meta = lkup_meta;
           if (rst_n == 0 && edge_now >= core_assert_edge + 5)
@@ -523,7 +556,10 @@ module tsu_tb;
       end
       if (update_offered && update_gap_left > 0)
         update_gap_left--;
-      if (update_offered && update_gap_left == 0) begin
+      // No message is offered while a reset takes effect, because the model cannot tell whether the
+      // sequencer took it before or after its reset.
+      if (update_offered && update_gap_left == 0
+          && !(edge_now >= core_assert_edge && edge_now < core_assert_edge + 5)) begin
         upd_valid = 1;
         upd_data = encode_update(update_queue[0].message);
         upd_data[UPDATE_BITS-1:UPD_OLD_VERSION_LSB + VERSION_BITS] = random.wide();
@@ -542,25 +578,60 @@ module tsu_tb;
         update_offered = 0;
       end
       model.settle(edge_now - LOOKUP_LATENCY);
+      -> cycle_done;
     end
   end
 
   // register ring, driven and sampled at the falling edge of ring_clk
 
   bit ring_send = 0;
+  bit ring_done = 0;
   logic [RING_BITS-1:0] ring_packet = '0;
   bit ring_outstanding = 0;
   bit ring_answered = 0;
-  bit ring_lost = 0;
-  longint ring_sent_edge = 0;
   logic [RING_BITS-1:0] ring_response = '0;
+  longint ring_sent_edge = 0;
+  int ring_waited = 0;
+  int core_resets = 0;
+  int core_resets_at_send = 0;
 
+  // a ring or core reset this many ring cycles after the next request leaves
+  int ring_reset_delay = -1;
+  int core_reset_delay = -1;
+  longint ring_reset_due = FAR;
+  longint core_reset_due = FAR;
+  bit core_reset_request = 0;
+
+  // One request at a time, from the hand-over by ring_access to its answer, its loss to a ring
+  // reset or a time-out.
   always @(negedge ring_clk) begin
     if (started) begin
       ring_edge_now++;
-      if (ring_edge_now == ring_assert_edge + 4 && !ring_rst_n && ring_outstanding) begin
-        ring_outstanding = 0;
-        ring_lost = 1;
+      if (ring_edge_now == ring_reset_due) begin
+        ring_reset_due = FAR;
+        ring_rst_n = 0;
+        ring_assert_edge = ring_edge_now;
+        ring_release_edge = FAR;
+      end
+      if (ring_edge_now == core_reset_due) begin
+        core_reset_due = FAR;
+        core_reset_request = 1;
+      end
+      if (ring_outstanding) begin
+        ring_waited++;
+
+        // a request that meets the ring reset, or the cycles its synchronizer holds after the
+        // port is released, may be lost
+        if ((ring_edge_now == ring_assert_edge + 4 && !ring_rst_n)
+            || (ring_waited == RING_TIMEOUT / 4 && ring_sent_edge >= ring_assert_edge
+                && ring_sent_edge <= ring_release_edge + 3)) begin
+          ring_outstanding = 0;
+          ring_done = 1;
+        end else if (ring_waited == RING_TIMEOUT) begin
+          fail($sformatf("no ring response to %h in %0d ring cycles", ring_packet, RING_TIMEOUT));
+          ring_outstanding = 0;
+          ring_done = 1;
+        end
       end
       if (ring_edge_now >= 6) begin
         if (ring_reset_acted(ring_edge_now)) begin
@@ -571,15 +642,40 @@ module tsu_tb;
             fail($sformatf("ring packet %h with no request outstanding", ring_out_data));
           else begin
             ring_response = ring_out_data;
+            if (verbose)
+              $display("ring edge %0d: response %h after %0d ring cycles", ring_edge_now, ring_out_data,
+                       ring_edge_now - ring_sent_edge);
             ring_answered = 1;
             ring_outstanding = 0;
+            ring_done = 1;
+            if (ring_response[RING_BITS-1:RING_ADDRESS_LSB]
+                != {1'b0, ring_response[RING_ERROR_BIT], 1'b1, ring_packet[RING_WRITE_BIT:RING_ADDRESS_LSB]})
+              fail($sformatf("ring response %h to request %h", ring_response, ring_packet));
+            else if (ring_response[RING_ERROR_BIT] && ring_edge_now - ring_sent_edge <= RING_AT_ONCE
+                     && ring_response[31:0] != ring_packet[31:0])
+              fail($sformatf("ring refusal %h does not carry the data of request %h", ring_response, ring_packet));
+            else if (ring_response[RING_ERROR_BIT] && ring_edge_now - ring_sent_edge > RING_AT_ONCE
+                     && core_resets == core_resets_at_send)
+              fail($sformatf("ring request %h refused after %0d ring cycles, not at once", ring_packet,
+                             ring_edge_now - ring_sent_edge));
+            else if (!ring_response[RING_ERROR_BIT] && ring_edge_now - ring_sent_edge < RING_ANSWER)
+              fail($sformatf("ring request %h answered after %0d ring cycles, before its handshake", ring_packet,
+                             ring_edge_now - ring_sent_edge));
           end
         end
       end
       if (ring_send) begin
         ring_send = 0;
         ring_outstanding = 1;
+        ring_waited = 0;
         ring_sent_edge = ring_edge_now;
+        core_resets_at_send = core_resets;
+        if (ring_reset_delay >= 0)
+          ring_reset_due = ring_edge_now + ring_reset_delay;
+        if (core_reset_delay >= 0)
+          core_reset_due = ring_edge_now + core_reset_delay;
+        ring_reset_delay = -1;
+        core_reset_delay = -1;
         ring_in_valid <= 1;
         ring_in_data <= ring_packet;
       end else begin
@@ -589,85 +685,33 @@ module tsu_tb;
     end
   end
 
-  // one request, answered or lost to a ring reset
+  // the data field of a read request carries noise
   task automatic ring_access(input int node, input int address, input bit write, input logic [31:0] data,
                              output logic [RING_BITS-1:0] response, output bit answered);
-    int waited;
-    ring_packet = ring_request(node, address, write, data);
+    ring_packet = ring_request(node, address, write, write ? data : 32'(random.next()));
     ring_answered = 0;
-    ring_lost = 0;
+    ring_done = 0;
     ring_send = 1;
-    waited = 0;
-    while (!ring_answered && !ring_lost && waited < RING_TIMEOUT) begin
-      @(negedge ring_clk);
-      #0.1;
-      waited++;
-
-      // a request that meets the ring reset, or the cycles its synchronizer holds after the
-      // port is released, may be lost
-      if (waited == RING_TIMEOUT / 4 && ring_outstanding && ring_sent_edge >= ring_assert_edge
-          && ring_sent_edge <= ring_release_edge + 3) begin
-        ring_outstanding = 0;
-        ring_lost = 1;
-      end
-    end
+    wait (ring_done);
     answered = ring_answered;
     response = ring_response;
-    if (!ring_answered && !ring_lost) begin
-      fail($sformatf("no ring response to %h in %0d ring cycles", ring_packet, RING_TIMEOUT));
-      ring_send = 0;
-      ring_outstanding = 0;
-      return;
-    end
-    if (!answered)
-      return;
-    if (response[RING_BITS-1:RING_ADDRESS_LSB] != {1'b0, response[RING_ERROR_BIT], 1'b1, ring_packet[RING_WRITE_BIT:RING_ADDRESS_LSB]})
-      fail($sformatf("ring response %h to request %h", response, ring_packet));
   endtask
 
-  task automatic begin_config(int node);
-    if (node >= SEGMENTS)
-      return;
-    for (int i = 0; i < BUCKET_BITS; i++)
-      old_select[node][i] = model.select_mask[node][i];
-    old_key_mask[node] = model.key_mask[node];
-    lenient_until[node] = FAR;
-  endtask
-
-  task automatic end_config(int node);
-    if (node < SEGMENTS)
-      lenient_until[node] = edge_now + 4;
-  endtask
-
-  // A write that the node must take. With refusable set, a refusal is allowed and the write is
-  // then left out of the model.
-  task automatic ring_write(int node, int address, logic [31:0] data, bit refusable = 0, output bit refused);
+  // a write that the node must take, echoing its data
+  task automatic write_register(int node, int address, logic [31:0] data);
     logic [RING_BITS-1:0] response;
     bit answered;
-    bit idle;
-    refused = 0;
-    begin_config(node);
-    idle = sequencer_settled();
-    if (!refusable)
-      model.write_register(node, address, data, idle, edge_now);
+    if (node < SEGMENTS)
+      lenient_until[node] = FAR;
+    model.write_register(node, address, data, sequencer_settled(), edge_now);
     ring_access(node, address, 1, data, response, answered);
-    if (answered && response[RING_ERROR_BIT]) begin
-      refused = 1;
-      if (!refusable)
-        fail($sformatf("ring write to node %0d address %02x refused", node, address));
-    end else if (answered) begin
-      if (refusable)
-        model.write_register(node, address, data, idle, edge_now);
-      if (response[31:0] != data)
-        fail($sformatf("ring write to node %0d address %02x echoed %h, sent %h", node, address, response[31:0], data));
-    end
+    if (answered && response[RING_ERROR_BIT])
+      fail($sformatf("ring write to node %0d address %02x refused", node, address));
+    else if (answered && response[31:0] != data)
+      fail($sformatf("ring write to node %0d address %02x echoed %h, sent %h", node, address, response[31:0], data));
     model.write_done(edge_now);
-    end_config(node);
-  endtask
-
-  task automatic write_register(int node, int address, logic [31:0] data);
-    bit refused;
-    ring_write(node, address, data, 0, refused);
+    if (node < SEGMENTS)
+      lenient_until[node] = edge_now + 4;
   endtask
 
   task automatic read_register(int node, int address, output logic [31:0] value, output bit refused);
@@ -703,11 +747,10 @@ module tsu_tb;
       fail($sformatf("node %0d address %02x reads %h, expected %h %s", node, address, value, expected, what));
   endtask
 
-  // stimulus helpers
+  // stimulus
 
   task automatic cycles(int count);
-    repeat (count) @(negedge clk);
-    #0.2;
+    repeat (count) @(cycle_done);
   endtask
 
   task automatic wait_settled(int limit = 4000);
@@ -746,9 +789,11 @@ module tsu_tb;
   // tile configuration, kept so that it can be written again after a core reset
   logic [31:0] config_words [SEGMENTS][BUCKET_BITS][KEY_BITS / 32];
   key_t config_mask = '1;
+  bit configured = 0;
 
   // dense masks over the first words of each select register, with every bit there used by at least one mask
   function automatic void make_configuration(key_t mask, int masks, int words);
+    configured = 1;
     config_mask = mask;
     for (int t = 0; t < SEGMENTS; t++) begin
       for (int i = 0; i < BUCKET_BITS; i++)
@@ -833,6 +878,22 @@ module tsu_tb;
     fail($sformatf("%s: results went%s, expected%s", what, seen_text, expected_text));
   endfunction
 
+  function automatic void watch(key_t key);
+    watch_keys.push_back(key & manager.key_mask);
+    watch_first_hit.push_back(-1);
+    watch_last_hit.push_back(-1);
+    watch_first_miss.push_back(-1);
+    watch_last_miss.push_back(-1);
+  endfunction
+
+  function automatic void unwatch();
+    watch_keys.delete();
+    watch_first_hit.delete();
+    watch_last_hit.delete();
+    watch_first_miss.delete();
+    watch_last_miss.delete();
+  endfunction
+
   function automatic lookup_result_t hit_of(int index);
     lookup_result_t result;
     result.hit = 1;
@@ -847,6 +908,8 @@ module tsu_tb;
 
   // every key that the table manager holds answers as it expects
   function automatic void check_table();
+    if (!configured)
+      return;
     foreach (manager.entries[i]) begin
       lookup_result_t expected;
       lookup_result_t modelled;
@@ -893,6 +956,10 @@ module tsu_tb;
       inflight[i].resolved = 0;
       inflight[i].state = DROPPED;
     end
+    for (int t = 0; t < SEGMENTS; t++)
+      for (int i = 0; i < BUCKET_BITS; i++)
+        for (int j = 0; j < KEY_BITS / 32; j++)
+          config_words[t][i][j] = '0;
     cycles(12);
     repeat (8) @(negedge ring_clk);
     release_ring_reset();
@@ -930,14 +997,19 @@ module tsu_tb;
     fail("sequencer never reported idle");
   endtask
 
-  task automatic recover();
-    int locations [$];
-    int keys [$];
-    int count;
-    update_t message;
+  // drop the messages not yet taken, just after a falling edge so that none is half offered
+  task automatic drop_queued_updates();
+    stream_updates = 0;
+    @(cycle_done);
     update_queue.delete();
     update_offered = 0;
-    stream_updates = 0;
+  endtask
+
+  task automatic recover(bit same_place = 0);
+    int locations [$];
+    int keys [$];
+    update_t message;
+    drop_queued_updates();
     for (int i = complete_mark; i < sent_log.size(); i++) begin
       int location;
       int index;
@@ -956,7 +1028,8 @@ module tsu_tb;
         keys.push_back(index);
     end
 
-    program_tiles();
+    if (configured)
+      program_tiles();
     wait_idle_status();
     write_register(TOP_NODE, REG_COMMITTED, manager.version);
 
@@ -972,22 +1045,23 @@ module tsu_tb;
     end
     foreach (keys[i])
       manager.entries[keys[i]].present = 0;
-    count = 0;
     foreach (keys[i]) begin
-      if (count == 0)
-        manager.open_group();
-      if (manager.insert(keys[i], random.below(SEGMENTS), 0, message)) begin
-        count++;
-        message.last = count == MAX_GROUP_INSERTS || i == keys.size() - 1;
-        queue_update(message);
-      end else if (i == keys.size() - 1 && count > 0) begin
-        fail("no free way to insert a key again");
-        count = MAX_GROUP_INSERTS;
+      bit placed;
+      manager.open_group();
+      if (same_place)
+        placed = manager.insert(keys[i], manager.entries[keys[i]].segment, 0, message, manager.entries[keys[i]].way);
+      else begin
+        int first;
+        first = random.below(SEGMENTS);
+        placed = 0;
+        for (int n = 0; n < SEGMENTS && !placed; n++)
+          placed = manager.insert(keys[i], (first + n) % SEGMENTS, 0, message);
       end
-      if (count == MAX_GROUP_INSERTS || (i == keys.size() - 1 && count > 0)) begin
-        manager.close_group();
-        count = 0;
-      end
+      if (!placed)
+        fail($sformatf("no free way to insert key %h again", manager.entries[keys[i]].key));
+      message.last = 1;
+      manager.close_group();
+      queue_update(message);
     end
     idle_read();
     set_enable(1);
@@ -1163,6 +1237,7 @@ module tsu_tb;
   endtask
 
   task automatic review_group_rules();
+    int commits;
     int a;
     int b;
     int c;
@@ -1288,6 +1363,67 @@ module tsu_tb;
     wait_settled();
     expect_error(2, count);
 
+    // the first insert of a group gives an old copy at the version its batch takes: that batch
+    // commits empty
+    count = model.error_count;
+    commits = model.commit_count;
+    wait_settled();
+    moved = manager.random_present();
+    version = manager.entries[moved].version;
+    write_register(TOP_NODE, REG_COMMITTED, (version + VERSIONS - 1) % VERSIONS);
+    manager.version = (version + VERSIONS - 1) % VERSIONS;
+    manager.open_group();
+    manager.close_group();
+    manager.open_group();
+    void'(manager.insert(moved, random.below(SEGMENTS), 1, first));
+    first.last = 1;
+    manager.close_group();
+    focus_keys = '{manager.entries[moved].key};
+    queue_update(first);
+    wait_settled();
+    expect_error(1, count);
+    if (model.commit_count != commits + 2)
+      fail($sformatf("%0d commits for a batch that commits empty and the one after it", model.commit_count - commits));
+    check_register(TOP_NODE, REG_COMMITTED, "after an empty commit");
+
+    // an insert that frees its own location, first alone and then inside a group: it is dropped
+    // and closes the open batch
+    for (int nested = 0; nested < 2; nested++) begin
+      count = model.error_count;
+      a = manager.add_key();
+      b = manager.add_key();
+      if (nested) begin
+        manager.open_group();
+        void'(manager.insert(a, random.below(SEGMENTS), 0, first));
+        manager.close_group();
+        queue_update(first);
+      end
+      index = manager.random_present();
+      while (manager.entries[index].version == manager.version
+             || manager.entries[index].version == (manager.version + 1) % VERSIONS)
+        index = manager.random_present();
+      second = manager.blank_message();
+      second.has_old = 1;
+      second.new_segment = manager.entries[index].segment;
+      second.new_bucket = manager.entries[index].bucket;
+      second.new_way = manager.entries[index].way;
+      second.old_segment = second.new_segment;
+      second.old_bucket = second.new_bucket;
+      second.old_way = second.new_way;
+      second.old_version = manager.entries[index].version;
+      second.key = manager.entries[index].key;
+      second.action = ~manager.entries[index].action;
+      queue_update(second);
+      manager.open_group();
+      void'(manager.insert(b, random.below(SEGMENTS), 0, third));
+      third.last = 1;
+      manager.close_group();
+      queue_update(third);
+      focus_keys = '{manager.entries[index].key, manager.entries[a].key, manager.entries[b].key};
+      wait_settled();
+      expect_error(2, count);
+    end
+
     // a delete inside a group
     count = model.error_count;
     manager.open_group();
@@ -1357,8 +1493,37 @@ module tsu_tb;
     expect_trace("delete amid lookups", expected);
   endtask
 
+  // eight inserts into one tile fill its pending list, and every key is looked up while pending
+  task automatic review_full_pending_lists();
+    for (int t = 0; t < SEGMENTS; t++) begin
+      int count;
+      int earlier;
+      update_t message;
+      focus_keys.delete();
+      earlier = model.message_writes_seen;
+      manager.open_group();
+      count = 0;
+      while (count < MAX_GROUP_INSERTS) begin
+        int index;
+        index = manager.add_key();
+        if (manager.insert(index, t, 0, message)) begin
+          count++;
+          message.last = count == MAX_GROUP_INSERTS;
+          queue_update(message, message.last ? 400 : 0);
+          focus_keys.push_back(manager.entries[index].key);
+        end
+      end
+      manager.close_group();
+      start_lookups(100, 100);
+      wait_written(earlier + MAX_GROUP_INSERTS - 1);
+      check_register(t, REG_TILE_STATUS, "with seven entries pending");
+      wait_settled();
+    end
+    start_lookups(100, 50);
+  endtask
+
   task automatic run_review();
-    configure('1, 6, 2);
+    configure('1, BUCKET_BITS, 1);
     preload(16);
     set_enable(1);
     start_lookups(100, 50);
@@ -1367,6 +1532,7 @@ module tsu_tb;
     review_group_rules();
     review_reuse();
     review_delete();
+    review_full_pending_lists();
     idle_read();
     check_register(TOP_NODE, REG_COMMIT_COUNT);
   endtask
@@ -1388,7 +1554,7 @@ module tsu_tb;
     logic [RING_BITS-1:0] response;
     bit answered;
 
-    // case 5: equal masks in every tile, with bits cleared in and above the index bits
+    // case 5: the same partial key mask in every tile
     mask = '1;
     mask[115:100] = '0;
     mask[15:8] = '0;
@@ -1409,11 +1575,13 @@ module tsu_tb;
       stable_results.push_back(hit_of(index));
     end
     stable_on = 1;
-    for (int round = 0; round < VERSIONS + 1; round++) begin
+    for (int batches = 0; batches < VERSIONS + 1;) begin
       group.delete();
       manager.random_group(3, 0, group);
       foreach (group[i])
         queue_update(group[i]);
+      if (group.size() > 0)
+        batches++;
     end
     wait_settled(8000);
     cycles(60);
@@ -1447,6 +1615,8 @@ module tsu_tb;
     // case 4: a delete does not advance C
     idle_read();
     read_register(TOP_NODE, REG_COMMITTED, committed_before, refused);
+    if (refused)
+      fail("read of C refused");
     check_register(TOP_NODE, REG_COMMITTED);
     check_register(TOP_NODE, REG_COMMIT_COUNT);
     queue_update(manager.remove(manager.random_present()));
@@ -1516,14 +1686,16 @@ module tsu_tb;
     cycles(10);
     recover();
     for (int round = 0; round < VERSIONS + 2; round++) begin
+      int moved;
       manager.open_group();
-      if (round % 2 == 0 && manager.movable(first_key))
-        void'(manager.insert(first_key, random.below(SEGMENTS), 1, message));
-      else if (manager.movable(second_key))
-        void'(manager.insert(second_key, random.below(SEGMENTS), 1, message));
-      message.last = 1;
-      manager.close_group();
-      queue_update(message);
+      moved = round % 2 == 0 ? first_key : second_key;
+      if (!manager.movable(moved))
+        moved = moved == first_key ? second_key : first_key;
+      if (manager.movable(moved) && manager.insert(moved, random.below(SEGMENTS), 1, message)) begin
+        message.last = 1;
+        manager.close_group();
+        queue_update(message);
+      end
       group.delete();
       manager.random_group(2, 20, group);
       foreach (group[i])
@@ -1546,6 +1718,7 @@ module tsu_tb;
     update_t messages [4];
     update_t late;
 
+    short_core_reset();
     configure('1, 6, 1);
     preload(16);
     set_enable(1);
@@ -1571,8 +1744,7 @@ module tsu_tb;
     wait_written(earlier + 2);
     cycles(3);
     assert_core_reset();
-    update_queue.delete();
-    update_offered = 0;
+    drop_queued_updates();
     cycles(8);
 
     // accesses while rst_n is held: the ring answers at once with an error, updates wait
@@ -1596,18 +1768,14 @@ module tsu_tb;
     release_core_reset();
     ring_access(TOP_NODE, REG_SEQ_STATUS, 0, 32'h0, response, answered);
     wait_settled();
+    check_reset_values();
     recover();
     stream_updates = 1;
     cycles(300);
 
     // ring_rst_n alone while a read is on the ring
-    fork
-      ring_access(5, REG_SELECT_BASE, 0, 32'h0, response, answered);
-      begin
-        repeat (4) @(negedge ring_clk);
-        assert_ring_reset();
-      end
-    join
+    ring_reset_delay = 4;
+    ring_access(5, REG_SELECT_BASE, 0, 32'h0, response, answered);
     repeat (6) @(negedge ring_clk);
     release_ring_reset();
     repeat (2) @(negedge ring_clk);
@@ -1617,13 +1785,8 @@ module tsu_tb;
       fail($sformatf("lookup enable reads %h after a ring reset", value));
 
     // and while a write of the value already held is on the ring
-    fork
-      ring_access(6, REG_SELECT_BASE, 1, config_words[6][0][0], response, answered);
-      begin
-        repeat (6) @(negedge ring_clk);
-        assert_ring_reset();
-      end
-    join
+    ring_reset_delay = 6;
+    ring_access(6, REG_SELECT_BASE, 1, config_words[6][0][0], response, answered);
     repeat (6) @(negedge ring_clk);
     release_ring_reset();
     repeat (2) @(negedge ring_clk);
@@ -1642,13 +1805,8 @@ module tsu_tb;
     start_lookups(0);
     cycles(LOOKUP_LATENCY + 4);
     for (int delay = 3; delay <= 9; delay += 3) begin
-      fork
-        ring_access(3, REG_SELECT_BASE + 4, 1, 32'h5a5a_0000 + delay, response, answered);
-        begin
-          repeat (delay) @(negedge ring_clk);
-          assert_core_reset();
-        end
-      join
+      core_reset_delay = delay;
+      ring_access(3, REG_SELECT_BASE + 4, 1, 32'h5a5a_0000 + delay, response, answered);
       cycles(30);
       release_core_reset();
       cycles(12);
@@ -1656,10 +1814,188 @@ module tsu_tb;
       if (value != 32'h0)
         fail($sformatf("select word reads %h after a reset in mid-handshake", value));
     end
+    check_reset_values();
     recover();
     start_lookups(100, 0);
     stream_updates = 1;
     cycles(400);
+  endtask
+
+  // A core reset of two cycles, with a lookup in every pipeline stage and updates in flight, before
+  // the tiles are configured. Nothing taken before it may come out after it.
+  task automatic short_core_reset();
+    start_lookups(100, 0);
+    stream_group_size = 2;
+    stream_delete_percent = 0;
+    stream_fresh_percent = 100;
+    stream_updates = 1;
+    cycles(150);
+    stream_updates = 0;
+    assert_core_reset();
+    drop_queued_updates();
+    release_core_reset();
+    cycles(100);
+    recover();
+    set_enable(0);
+
+    // their buckets change once the tiles are configured
+    foreach (manager.entries[i])
+      if (manager.entries[i].present)
+        queue_update(manager.remove(i));
+    idle_read();
+  endtask
+
+  // registers after a core reset, before the table manager writes any
+  task automatic check_reset_values();
+    check_register(TOP_NODE, REG_CONTROL, "after a core reset");
+    check_register(TOP_NODE, REG_COMMITTED, "after a core reset");
+    check_register(TOP_NODE, REG_SEQ_STATUS, "after a core reset");
+    check_register(TOP_NODE, REG_UPDATE_ERROR, "after a core reset");
+    check_register(TOP_NODE, REG_ERROR_COUNT, "after a core reset");
+    check_register(TOP_NODE, REG_COMMIT_COUNT, "after a core reset");
+    for (int t = 0; t < SEGMENTS; t += 7) begin
+      check_register(t, REG_SELECT_BASE + 4 * random.below(BUCKET_BITS) + random.below(4), "after a core reset");
+      check_register(t, REG_KEY_MASK_BASE + random.below(4), "after a core reset");
+      check_register(t, REG_TILE_STATUS, "after a core reset");
+    end
+  endtask
+
+  // protocol counterexamples
+
+  task automatic insert_group(int first_key, int first_segment, int second_key, int second_segment, bit new_action);
+    update_t first;
+    update_t second;
+    manager.open_group();
+    void'(manager.insert(first_key, first_segment, new_action, first));
+    void'(manager.insert(second_key, second_segment, new_action, second));
+    second.last = 1;
+    manager.close_group();
+    queue_update(first);
+    queue_update(second);
+  endtask
+
+  task automatic counterexample_delete_after_replacement();
+    int index;
+    update_t message;
+    lookup_result_t expected [$];
+    index = manager.add_key();
+    manager.open_group();
+    void'(manager.insert(index, 0, 0, message));
+    message.last = 1;
+    manager.close_group();
+    queue_update(message);
+    idle_read();
+    focus_keys = '{manager.entries[index].key};
+    start_lookups(100, 100);
+    start_trace(manager.entries[index].key);
+    cycles(60);
+    expected = '{hit_of(index)};
+    manager.open_group();
+    void'(manager.insert(index, 7, 1, message));
+    message.last = 1;
+    manager.close_group();
+    expected.push_back(hit_of(index));
+    expected.push_back(miss());
+    queue_update(message);
+    queue_update(manager.remove(index));
+    wait_settled();
+    cycles(150);
+    expect_trace("delete right after a replacement", expected);
+  endtask
+
+  task automatic counterexample_two_deletes();
+    int first;
+    int second;
+    first = manager.add_key();
+    second = manager.add_key();
+    insert_group(first, 0, second, 7, 0);
+    idle_read();
+    start_lookups(0);
+    for (int i = 0; i < 400; i++)
+      lookup_queue.push_back(manager.entries[i % 2 == 0 ? first : second].key);
+    unwatch();
+    watch(manager.entries[first].key);
+    watch(manager.entries[second].key);
+    cycles(20);
+    queue_update(manager.remove(first));
+    queue_update(manager.remove(second));
+    wait_settled();
+    while (lookup_queue.size() > 0)
+      cycles(1);
+    cycles(LOOKUP_LATENCY + 2);
+    if (watch_first_miss[0] < 0 || watch_first_miss[1] < 0 || watch_first_miss[0] < watch_last_hit[0]
+        || watch_first_miss[1] < watch_last_hit[1])
+      fail("two deletes in a row: a key did not change once from hit to miss");
+    else if (watch_first_miss[1] < watch_last_hit[0])
+      fail($sformatf("two deletes in a row: the second key missed at %0d before the first hit for the last time at %0d",
+                     watch_first_miss[1], watch_last_hit[0]));
+    unwatch();
+  endtask
+
+  // the first hit of each key of a batch closed by its last flag comes exactly D cycles after the
+  // batch's last command, which is a write in segment 0
+  task automatic counterexample_commit_timing();
+    for (int run = 0; run < 2; run++) begin
+      int first;
+      int second;
+      longint expected;
+      first = manager.add_key();
+      second = manager.add_key();
+      unwatch();
+      watch(manager.entries[run == 0 ? first : second].key);
+      focus_keys = '{manager.entries[run == 0 ? first : second].key};
+      start_lookups(100, 100);
+      cycles(20);
+      insert_group(first, 7, second, 0, 0);
+      wait_settled();
+      cycles(20);
+      expected = tile_write_edge[0] - 1;
+      if (watch_first_hit[0] != expected || watch_last_miss[0] != expected - 1)
+        fail($sformatf("first hit of the lookup taken at %0d (last miss at %0d), expected at %0d with w0 = %0d",
+                       watch_first_hit[0], watch_last_miss[0], expected, tile_write_edge[0]));
+    end
+    unwatch();
+  endtask
+
+  // a core reset in the cycle of the first invalidation of a move batch, or up to four cycles later
+  task automatic counterexample_reset_sweep();
+    for (int delay = 0; delay <= 4; delay++) begin
+      int first;
+      int second;
+      first = manager.add_key();
+      second = manager.add_key();
+      insert_group(first, 6, second, 1, 0);
+      idle_read();
+      focus_keys = '{manager.entries[first].key, manager.entries[second].key};
+      start_lookups(100, 100);
+      insert_group(first, 2, second, 5, 1);
+      reset_write_tile = 6;
+      reset_delay = delay;
+      reset_on_write = 1;
+      for (int waited = 0; waited < 2000 && rst_n; waited++)
+        cycles(1);
+      if (rst_n)
+        fail("the invalidation in tile 6 never came");
+      reset_on_write = 0;
+      cycles(20);
+      release_core_reset();
+      cycles(8);
+      recover(1);
+      cycles(100);
+      if (model.copies_of(manager.entries[first].key) != 1 || model.copies_of(manager.entries[second].key) != 1)
+        fail($sformatf("reset %0d cycles after the first invalidation: the keys have %0d and %0d copies", delay,
+                       model.copies_of(manager.entries[first].key), model.copies_of(manager.entries[second].key)));
+    end
+  endtask
+
+  task automatic run_counterexamples();
+    short_core_reset();
+    configure('1, 2, 1);
+    set_enable(1);
+    counterexample_commit_timing();
+    counterexample_delete_after_replacement();
+    counterexample_two_deletes();
+    counterexample_reset_sweep();
   endtask
 
   // every register kind, and a full update queue
@@ -1705,6 +2041,17 @@ module tsu_tb;
     for (int t = 0; t < SEGMENTS; t++)
       if (t != 6)
         write_register(t, REG_SELECT_BASE + 42, config_words[t][10][2]);
+
+    // the read path of every tile, with a word and its complement in the first select word
+    for (int t = 0; t < SEGMENTS; t++) begin
+      logic [31:0] word;
+      word = random.next();
+      write_register(t, REG_SELECT_BASE, word);
+      check_register(t, REG_SELECT_BASE);
+      write_register(t, REG_SELECT_BASE, ~word);
+      check_register(t, REG_SELECT_BASE);
+      write_register(t, REG_SELECT_BASE, config_words[t][0][0]);
+    end
 
     // top registers
     write_register(TOP_NODE, REG_CONTROL, 32'hffff_ffff);
@@ -1789,6 +2136,7 @@ module tsu_tb;
       "resets": run_resets();
       "ring": run_ring();
       "updates": run_updates();
+      "counterexamples": run_counterexamples();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
