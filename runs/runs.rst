@@ -1,0 +1,76 @@
+Runs
+====
+
+Timing is at SS for setup and at the worse of SS and FF for hold, in ps, with
+OCV. Placement figures use ideal clocks. Area is the cell area of
+``report_design_area``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - note
+   * - 001
+     - tsu_tile
+     - 75b8b80
+     - detailed placement
+     - +147.2
+     - 0
+     - -25.6
+     - n/a
+     - n/a
+     - 2,541
+     - INDEX_BITS 96, 13,308 synthesized cells, 14,007 placed with 685 taps
+   * - 002
+     - tsu_tile
+     - f592124
+     - detailed placement
+     - +140.1
+     - 0
+     - -25.3
+     - n/a
+     - n/a
+     - 2,823
+     - INDEX_BITS 128, 14,774 synthesized cells, 14,894 placed; nearest the planned 20,000 instances
+   * - 003
+     - tsu_tile
+     - f592124
+     - clock tree
+     - -15.6
+     - -97.9
+     - -9.2
+     - n/a
+     - n/a
+     - 3,294
+     - one hold pass with HB4xp67 overran setup on the port windows; hold now in two passes
+   * - 004
+     - tsu_tile
+     - f592124
+     - detailed route, stopped
+     - +20.6
+     - 0
+     - +10.0
+     - 0
+     - 8,085
+     - n/a
+     - global-route adjustment 0.25 on M2 to M6; 10,504 router markers after the first pass, stopped after 50 min
+   * - 010
+     - tsu_top
+     - 3d3a57c
+     - detailed placement
+     - +5.5
+     - 0
+     - +21.6
+     - n/a
+     - n/a
+     - 1,789 (synthesized, tiles aside)
+     - L floorplan, leg 60.48 um wide, placement regions for the leg and the write stages; tile views from run 002
