@@ -15,6 +15,7 @@ spread over eight stage memories at one lookup per 889 ps cycle.
    protocol_model
    design_review
    integration
+   checks
 
 ======================= ==============================================================
 Document                Contents
@@ -31,4 +32,5 @@ Design review           Findings of the plan's review, their fixes and the tests
                         cover them
 Integration notes       Views, port budgets, scan, clocks, bumps and what the
                         neighbour and the table manager provide
+Project checks          The scan shift simulation and the four-state reset simulation
 ======================= ==============================================================
