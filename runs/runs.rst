@@ -63,6 +63,17 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
      - 8,085
      - n/a
      - global-route adjustment 0.25 on M2 to M6; 10,504 router markers after the first pass, stopped after 50 min
+   * - 005
+     - tsu_tile
+     - f592124
+     - GDS
+     - +11.6
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 3,322
+     - global-route adjustments 0.5, 0.4, 0.2 on M2, M3 and above; timing with extracted RC; router clean after five passes in 1 h 50 min
    * - 010
      - tsu_top
      - 3d3a57c

@@ -8,6 +8,13 @@ TILE_GLOBAL_ODB := $(TILE_BUILD)/3_1_place.odb
 TILE_GPL_ODB := $(TILE_BUILD)/3_2_stitch.odb
 TILE_PLACED_ODB := $(TILE_BUILD)/3_3_detail_place.odb
 TILE_CHAIN_MAP := $(TILE_BUILD)/scan_chains.txt
+TILE_CTS_ODB := $(TILE_BUILD)/4_cts.odb
+TILE_GRT_ODB := $(TILE_BUILD)/5_1_grt.odb
+TILE_FINAL_ODB := $(TILE_BUILD)/6_final.odb
+TILE_FINAL_DEF := $(TILE_BUILD)/6_final.def
+TILE_GDS := $(TILE_BUILD)/6_final.gds
+TILE_VIEWS := $(TILE_BUILD)/views
+TILE_HANDOFF := $(TILE_BUILD)/handoff
 TILE_THREADS := 8
 
 # DFFHQx4 has no scan twin. The platform sets this list itself, so it goes on the
@@ -29,6 +36,26 @@ TILE_RING_CHAINS := 1
 TILE_MAX_CHAIN_FLOPS := 250
 TILE_ASYNC_INPUTS := rst_n ring_rst_n
 
+# clock tree and repair
+TILE_CTS_BUFFER := BUFx12_ASAP7_75t_L
+TILE_CTS_CLUSTER_SIZE := 30
+TILE_CTS_CLUSTER_DIAMETER := 40
+TILE_SETUP_MARGIN := 20
+TILE_HOLD_MARGIN := 10
+TILE_HOLD_BUFFER_PERCENT := 50
+
+# routing
+TILE_LAYER_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2
+# every Vt, because a gap takes a filler of the implant beside it
+TILE_FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+
+# layout and views
+TILE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TILE_TECH_LEF := $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef
+TILE_CELL_LEFS := $(foreach vt,L R SL,$(TILE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_CELL_GDS := $(foreach vt,L R SL,$(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TILE_CORNERS := ss tt ff
+
 TILE_RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/tsu_tile.json)
 
 TILE_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_SCRIPTS=flow/scripts \
@@ -45,17 +72,24 @@ define tile_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place check-floorplan size-report FORCE
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-final tile-views tile-handoff \
+	check-floorplan size-report FORCE
 FORCE:
 
 tile-synth: $(TILE_SYNTH_V)
 tile-floorplan: $(TILE_FLOORPLAN_ODB)
 tile-gpl: $(TILE_GPL_ODB)
 tile-place: $(TILE_PLACED_ODB)
+tile-cts: $(TILE_CTS_ODB)
+tile-route: $(TILE_FINAL_ODB)
+tile-final: $(TILE_GDS) $(TILE_BUILD)/6_final.spef
+tile-views: $(TILE_VIEWS)/tsu_tile.lef
+tile-handoff: $(TILE_HANDOFF)/handoff.done
 
-# synthesis
-$(TILE_BUILD)/1_synth.inputs: $(TILE_RTL) designs/tsu_tile.json flow/tile/config.mk FORCE
-	$(call tile_inputs,$(TILE_DONT_USE))
+# Synthesis. The design file is read for its list of sources alone, so edits to its
+# bench entries leave the netlist as it is.
+$(TILE_BUILD)/1_synth.inputs: $(TILE_RTL) flow/tile/config.mk FORCE
+	$(call tile_inputs,$(TILE_DONT_USE) $(TILE_RTL))
 
 $(TILE_SYNTH_V): $(TILE_BUILD)/1_synth.inputs
 	rm -rf $(TILE_BUILD)/orfs
@@ -111,6 +145,82 @@ $(TILE_BUILD)/3_3_detail_place.inputs: flow/scripts/detail_place.tcl $(TILE_GPL_
 $(TILE_PLACED_ODB): $(TILE_BUILD)/3_3_detail_place.inputs
 	$(TILE_ENV) STAGE_INPUT=$(TILE_GPL_ODB) STAGE_OUTPUT=$@ STAGE_NAME=3_3_detail_place \
 		$(TILE_OPENROAD) flow/scripts/detail_place.tcl 2>&1 | tee $(TILE_BUILD)/logs/3_3_detail_place.log
+
+# clock trees, then repair at both corners
+$(TILE_BUILD)/4_cts.inputs: flow/scripts/cts.tcl flow/scripts/corner_setup.tcl flow/scripts/report_corners.tcl \
+		constraints/tsu_tile.func.sdc constraints/tsu_tile.common.sdc $(TILE_PLACED_ODB) FORCE
+	$(call tile_inputs,$(TILE_CTS_BUFFER) $(TILE_CTS_CLUSTER_SIZE) $(TILE_CTS_CLUSTER_DIAMETER) \
+		$(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN) $(TILE_HOLD_BUFFER_PERCENT))
+
+$(TILE_CTS_ODB): $(TILE_BUILD)/4_cts.inputs
+	$(TILE_ENV) STAGE_INPUT=$(TILE_PLACED_ODB) STAGE_OUTPUT=$@ STAGE_NAME=4_cts CLOCK_TREE_BUILT=0 \
+		CTS_BUFFER=$(TILE_CTS_BUFFER) CTS_CLUSTER_SIZE=$(TILE_CTS_CLUSTER_SIZE) \
+		CTS_CLUSTER_DIAMETER=$(TILE_CTS_CLUSTER_DIAMETER) SETUP_MARGIN=$(TILE_SETUP_MARGIN) \
+		HOLD_MARGIN=$(TILE_HOLD_MARGIN) HOLD_BUFFER_PERCENT=$(TILE_HOLD_BUFFER_PERCENT) \
+		$(TILE_OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(TILE_BUILD)/logs/4_cts.log
+
+# global route, repair and fill
+$(TILE_BUILD)/5_1_grt.inputs: flow/scripts/route.tcl flow/scripts/corner_setup.tcl flow/scripts/report_corners.tcl \
+		constraints/tsu_tile.func.sdc constraints/tsu_tile.common.sdc $(TILE_CTS_ODB) FORCE
+	$(call tile_inputs,$(TILE_LAYER_ADJUSTMENTS) $(TILE_FILL_CELLS) $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN) \
+		$(TILE_HOLD_BUFFER_PERCENT))
+
+$(TILE_GRT_ODB): $(TILE_BUILD)/5_1_grt.inputs
+	$(TILE_ENV) STAGE_INPUT=$(TILE_CTS_ODB) STAGE_OUTPUT=$@ CLOCK_TREE_BUILT=1 \
+		LAYER_ADJUSTMENTS='$(TILE_LAYER_ADJUSTMENTS)' FILL_CELLS='$(TILE_FILL_CELLS)' \
+		SETUP_MARGIN=$(TILE_SETUP_MARGIN) HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
+		HOLD_BUFFER_PERCENT=$(TILE_HOLD_BUFFER_PERCENT) \
+		$(TILE_OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(TILE_BUILD)/logs/5_1_grt.log
+
+# detailed route, which must end without a violation
+$(TILE_BUILD)/6_final.inputs: flow/scripts/detail_route.tcl $(TILE_GRT_ODB) FORCE
+	$(call tile_inputs)
+
+$(TILE_FINAL_ODB) $(TILE_FINAL_DEF) &: $(TILE_BUILD)/6_final.inputs
+	$(TILE_ENV) STAGE_INPUT=$(TILE_GRT_ODB) STAGE_OUTPUT=$(TILE_FINAL_ODB) \
+		$(TILE_OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(TILE_BUILD)/logs/5_2_route.log
+	grep -q 'Number of violations = 0\.$$' $(TILE_BUILD)/logs/5_2_route.log
+
+# extraction, routed timing and the netlist
+$(TILE_BUILD)/6_final.spef $(TILE_BUILD)/6_final.v &: $(TILE_FINAL_ODB) flow/scripts/final.tcl
+	$(TILE_ENV) STAGE_INPUT=$(TILE_FINAL_ODB) STAGE_NAME=6_final CLOCK_TREE_BUILT=1 \
+		SPEF_OUTPUT=$(TILE_BUILD)/6_final.spef NETLIST_OUTPUT=$(TILE_BUILD)/6_final.v \
+		$(TILE_OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(TILE_BUILD)/logs/6_final.log
+
+# The layer map reads its LEF paths relative to the DEF, so the technology file is
+# written beside the DEF.
+$(TILE_BUILD)/klayout.lyt: $(TILE_PLATFORM)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(TILE_TECH_LEF) $(TILE_CELL_LEFS) --reference-dir $(TILE_BUILD)
+
+$(TILE_GDS): $(TILE_FINAL_DEF) $(TILE_BUILD)/klayout.lyt
+	klayout -zz -rd design_name=tsu_tile -rd in_def=$(TILE_FINAL_DEF) -rd in_files="$(TILE_CELL_GDS)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(TILE_BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE_BUILD)/logs/6_gds.log
+	! grep -q 'ERROR\|WARN' $(TILE_BUILD)/logs/6_gds.log
+
+# Views, one corner a session, from the SDC without its driving cell, which
+# write_timing_model would otherwise count into every arc.
+$(TILE_VIEWS)/tsu_tile.lef: $(TILE_FINAL_ODB) $(TILE_BUILD)/6_final.spef flow/scripts/views.tcl \
+		constraints/tsu_tile.func.sdc constraints/tsu_tile.common.sdc
+	mkdir -p $(TILE_VIEWS)/sdc
+	cp constraints/tsu_tile.func.sdc $(TILE_VIEWS)/sdc/
+	grep -v '^ *set_driving_cell' constraints/tsu_tile.common.sdc > $(TILE_VIEWS)/sdc/tsu_tile.common.sdc
+	for corner in $(TILE_CORNERS); do \
+		PLATFORM_DIR=$(TILE_PLATFORM) STAGE_INPUT=$(TILE_FINAL_ODB) SPEF=$(TILE_BUILD)/6_final.spef \
+		VIEW_SDC=$(TILE_VIEWS)/sdc/tsu_tile.func.sdc VIEW_CORNER=$$corner VIEWS=$(TILE_VIEWS) \
+		$(TILE_OPENROAD) flow/scripts/views.tcl > $(TILE_BUILD)/logs/7_views_$$corner.log 2>&1 || exit 1; \
+	done
+
+# ASAP7 has one set of extraction rules, so each corner's SPEF is the same file.
+$(TILE_HANDOFF)/handoff.done: $(TILE_VIEWS)/tsu_tile.lef $(TILE_GDS) $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef
+	mkdir -p $(TILE_HANDOFF)
+	cp $(TILE_VIEWS)/tsu_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/tsu_tile_$(corner).lib) $(TILE_HANDOFF)/
+	cp $(TILE_GDS) $(TILE_HANDOFF)/tsu_tile.gds
+	cp $(TILE_BUILD)/6_final.v $(TILE_HANDOFF)/tsu_tile.v
+	for corner in $(TILE_CORNERS); do cp $(TILE_BUILD)/6_final.spef $(TILE_HANDOFF)/tsu_tile_$$corner.spef; done
+	cp constraints/tsu_tile.func.sdc constraints/tsu_tile.shift.sdc constraints/tsu_tile.common.sdc $(TILE_HANDOFF)/
+	touch $@
 
 # floorplan and scan targets on the placed tile
 check-floorplan: $(TILE_GPL_ODB)

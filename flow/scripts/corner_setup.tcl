@@ -1,0 +1,26 @@
+# slow and fast corners of each Vt
+suppress_message STA 1212
+define_corners slow fast
+set library_dir $::env(PLATFORM_DIR)/lib/NLDM
+set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach {group release} $releases {
+      read_liberty -corner $corner $library_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
+    }
+  }
+}
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# Once the tree stands, the port budgets count from the mean register arrival, which
+# the SDC finds only with propagated clocks.
+if {$::env(CLOCK_TREE_BUILT)} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)

@@ -1,0 +1,24 @@
+read_db $::env(STAGE_INPUT)
+
+# one corner a session, so the view takes its own clock-to-output
+set tag [dict get {ss SS tt TT ff FF} $::env(VIEW_CORNER)]
+set library_dir $::env(PLATFORM_DIR)/lib/NLDM
+set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+suppress_message STA 1212
+foreach vt {LVT RVT SLVT} {
+  foreach {group release} $releases {
+    read_liberty $library_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+read_spef $::env(SPEF)
+
+write_timing_model -library_name tsu_tile_$::env(VIEW_CORNER) -cell_name tsu_tile \
+  $::env(VIEWS)/tsu_tile_$::env(VIEW_CORNER).lib
+
+# The abstract blocks M1 to M6 over the whole tile, so the top routes over it on M7 alone.
+if {$::env(VIEW_CORNER) eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/tsu_tile.lef
+}
