@@ -8,8 +8,9 @@ SIGNOFF_CORES ?= 4
 
 include flow/tile/tile.mk
 -include flow/top/top.mk
+-include flow/checks.mk
 
-.PHONY: help model ci ci-function-tile ci-function-top ci-early-tile ci-early-top tile top signoff
+.PHONY: help model ci ci-function-tile ci-function-top ci-early-tile ci-early-top ci-placed-tile tile top signoff
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -33,6 +34,11 @@ ci-early-tile: tile-gpl
 
 ci-early-top: top-synth
 	signoff run signoff/tsu_top.toml --early $(TOP_SYNTH_V) -j $(SIGNOFF_CORES) --out $(BUILD)/ci/early_top
+
+# supplies and macros of the placed tile
+ci-placed-tile: tile-gpl
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_SCRIPTS=flow/scripts CHECK_ODB=$(TILE_GPL_ODB) \
+		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_placed.tcl
 
 ci:
 	bash scripts/ci_checks.sh

@@ -42,5 +42,7 @@ optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
+# new buffers join the supplies
+global_connect
 write_db $::env(STAGE_OUTPUT)
 source $::env(FLOW_SCRIPTS)/report_corners.tcl

@@ -7,4 +7,6 @@ optimize_mirroring
 check_placement -verbose
 
 source $::env(FLOW_SCRIPTS)/report_timing.tcl
+# new buffers join the supplies
+global_connect
 write_db $::env(STAGE_OUTPUT)

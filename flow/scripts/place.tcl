@@ -8,4 +8,6 @@ estimate_parasitics -placement
 repair_design
 
 source $::env(FLOW_SCRIPTS)/report_timing.tcl
+# new buffers join the supplies
+global_connect
 write_db $::env(STAGE_OUTPUT)

@@ -165,4 +165,6 @@ foreach tie [lsort -unique $ties] {
 
 puts "chains $index, first stages [dict size $first_stages]"
 source $::env(FLOW_SCRIPTS)/report_timing.tcl
+# new buffers join the supplies
+global_connect
 write_db $::env(STAGE_OUTPUT)

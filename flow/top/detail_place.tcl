@@ -41,4 +41,6 @@ detailed_placement -max_displacement {200 100}
 check_placement -verbose
 
 report_placed_timing detail_place
+# new buffers join the supplies
+global_connect
 write_db $::env(TOP_OUT)

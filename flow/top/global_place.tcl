@@ -28,4 +28,6 @@ estimate_parasitics -placement
 repair_design
 
 report_placed_timing global_place
+# new buffers join the supplies
+global_connect
 write_db $::env(TOP_OUT)
