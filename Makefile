@@ -43,6 +43,6 @@ ci-placed-tile: tile-gpl
 ci:
 	bash scripts/ci_checks.sh
 
-tile: tile-place
+tile: tile-handoff
 
 top: top-place

@@ -15,18 +15,18 @@ flop is counted at the area of its scan twin (SDFHx1 for DFFHQNx1), because
 the scan swap follows the floorplan. The die keeps a margin of 1.08 um (4 rows,
 20 sites) around the core, and its width is 1.5 times its height. The core
 height is rounded to whole rows of 0.27 um and the width to whole sites of
-0.054 um.
+0.054 um. The figures below are those of run 002 (INDEX_BITS 128).
 
 ======================================== ==========================
 Quantity                                 Value
 ======================================== ==========================
-Synthesized cells                        13,308, of them 4,386 flops
-Cell area as synthesized                 2,131.8 um2
-Cell area with scan flops                2,451.6 um2
-Core area at 58 %                        4,226.8 um2
-Core                                     80.298 x 52.650 um (195 rows of 1,487 sites)
-Die                                      82.458 x 54.810 um, aspect 1.504
-Utilization of the core                  57.99 %
+Synthesized cells                        14,774, of them 4,738 flops
+Cell area as synthesized                 2,366.2 um2
+Cell area with scan flops                2,711.6 um2
+Core area at 58 %                        4,675.2 um2
+Core                                     84.456 x 55.350 um (205 rows of 1,564 sites)
+Die                                      86.616 x 57.510 um, aspect 1.506
+Utilization of the core                  58.01 %
 ======================================== ==========================
 
 ``flow/tile/floorplan.tcl`` derives the outline afresh from each netlist and

@@ -65,7 +65,7 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
      - global-route adjustment 0.25 on M2 to M6; 10,504 router markers after the first pass, stopped after 50 min
    * - 005
      - tsu_tile
-     - f592124
+     - f4d3d4f
      - GDS
      - +11.6
      - 0

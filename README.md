@@ -19,27 +19,34 @@ strip with the write-distribution stages, the leg at the east end, and the crook
 
 ## Status
 
-Not signed off. The RTL, bench, protocol models, constraints and both levels
-through detailed placement are in place, and the tile has a clock tree. Routing,
-the whole sign-off run of either level, the scan shift simulation, flat timing,
-the IR maps and RTL freeze are open.
+Not signed off. The RTL, bench, protocol models and constraints are in place.
+The tile is routed to GDS with no router violations and meets setup and hold at
+SS and FF with extracted parasitics in the flow's own timing. The top is built
+through detailed placement on views of the placed tile. Open: the whole
+sign-off run of either level, the top's clock tree and routing, flat timing
+across the hierarchy, the IR maps, coverage and RTL freeze.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| throughput | 1 lookup per cycle | 1.0 (bench_lookups_per_cycle) | bench, `test=workload`, commit 3be907a |
-| latency | at most 51 cycles | 50 (bench_latency_cycles) | bench, `test=workload`, commit 3be907a |
-| tile setup, SS, OCV, placed | within 45 ps of 889 ps | +140.1 ps | runs 002 |
+| throughput | 1 lookup per cycle | 1.0 (bench_lookups_per_cycle) | bench `test=workload`, commit 9657dc3 |
+| latency | at most 51 cycles | 50 (bench_latency_cycles) | bench `test=workload`, commit 9657dc3 |
+| tile setup, SS, OCV, placed | within 45 ps of 889 ps | +140.1 ps | run 002 |
 | top setup, SS, OCV, placed | within 45 ps of 889 ps | +5.5 ps | run 010 |
-| setup and hold, both modes, SS and FF, routed | met | not run | |
+| tile setup and hold, routed, flow's own timing | met at SS and FF | setup +11.6 ps (SS), hold +17.5 ps (SS), +6.5 ps (FF) | run 005 |
+| setup and hold, both modes, sign-off | met at SS and FF | not run | |
 | static IR drop at 1.25 times the virus power | 3 % per rail (tile 1.0 %, top 2.0 %) | not run | |
-| SLVT share | at most 32 % of cells | tile 15.4 % placed, 12.1 % after the tree | runs 002, 003 |
-| tile utilization | 58 % | 57.99 % of the core at the floorplan | run 002 |
-| scan chains | at most 250 flops, balanced | tile 20 x 231-232 + 1 ring chain; top 12 x 242-243 + 1 | runs 002, 010 |
-| size | about 175,000 placed instances | 149,719 placed (tiles before the clock tree) | `make size-report` |
-| mutants | 26 of 30, 14 of 20 control | 22 of 30, 18 of 20 | `signoff --only mutants`, commit 3be907a |
+| SLVT share | at most 32 % of cells | tile 12.1 % after the tree | run 003 |
+| tile utilization | 58 % at the floorplan | 57.99 % of the core | run 002 |
+| scan chains | at most 250 flops, balanced | tile 20 x 231-232 + 1 ring chain of 104; top 12 x 242-243 + 1 of 153 | runs 002, 010; `scripts/scan_shift_sim` passes all 181 chains |
+| size | about 175,000 placed instances | 182,111 (8 x 19,663 tile after the tree + 24,807 top placed) | `make size-report` |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 9657dc3 |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst) with a record of each run that
-decided something.
+decided something. Three mutants survive the bench: two stick a bit of a ring
+node's settle counter so that it finishes early, which the acknowledge check
+behind it appears to make harmless (not proved), and one changes when a ring
+node latches its error flag, which the clk side's short access hides from
+simulation.
 
 ## Tools
 
@@ -52,8 +59,10 @@ Rumur (Debian package `rumur`) and is not part of CI.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, run by `.ci/run`: lock, design and bench at both levels, mutants at the top, the tile through global placement with its floorplan check, and the early sign-off run of both levels |
-| `make tile` | the tile from synthesis to its last built stage |
+| `make ci` | the landing checks, run by `.ci/run`: lock, design and bench at both levels, mutants at the top, the tile through global placement with its floorplan, supply and macro checks, and the early sign-off run of both levels |
+| `make tile` | the tile from synthesis to GDS, views and hand-off set |
+| `make scan-sim-tile`, `make scan-sim-top` | scan shift simulation through every chain |
+| `make xcheck-tile`, `make xcheck-top` | four-state reset simulation of the control outputs |
 | `make top` | the top from synthesis through detailed placement |
 | `make model` | the Rumur models of the update protocol |
 | `make size-report` | instances per level and in total |
