@@ -115,7 +115,7 @@ reason = "the synchronized ring reset reaches the clk side of the ring node thro
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.held_address*", "u_ring_node.held_data*", "u_ring_node.held_write*"]
+from = ["u_ring_node.reg_address*", "u_ring_node.reg_write_data*", "u_ring_node.held_write*"]
 reason = "address, data and write bit of a request are held in ring_clk from the request until its acknowledge returns, and the clk side uses them only while the synchronized request differs from its acknowledge"
 
 [[crossing]]
