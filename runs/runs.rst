@@ -74,6 +74,17 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
      - 0
      - 3,322
      - global-route adjustments 0.5, 0.4, 0.2 on M2, M3 and above; timing with extracted RC; router clean after five passes in 1 h 50 min
+   * - 006
+     - tsu_tile
+     - f4d3d4f
+     - sign-off
+     - +3.6
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 3,301
+     - whole sign-off run: FAIL on electrical (47 slews, 73 unbuffered ports), crossings (entry names) and record; IR 0.458 %
    * - 010
      - tsu_top
      - 3d3a57c
