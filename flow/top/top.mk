@@ -12,12 +12,11 @@ TOP_ORFS := $(abspath $(TOP_BUILD)/orfs)
 TOP_ORFS_RESULTS := $(TOP_ORFS)/results/asap7/tsu_top/base
 TOP_ORFS_REPORTS := $(TOP_ORFS)/reports/asap7/tsu_top/base
 
-TOP_VIEWS := $(TOP_BUILD)/views
-TILE_LEF := $(TOP_VIEWS)/tsu_tile.lef
-TILE_LIB_SLOW := $(TOP_VIEWS)/tsu_tile_slow.lib
-TILE_LIB_FAST := $(TOP_VIEWS)/tsu_tile_fast.lib
-TILE_LIB_TYP := $(TOP_VIEWS)/tsu_tile_typ.lib
-TILE_VIEW_ODB ?= $(TILE_PLACED_ODB)
+# the routed tile's own views, one corner a session
+TILE_LEF := $(TILE_VIEWS)/tsu_tile.lef
+TILE_LIB_SLOW := $(TILE_VIEWS)/tsu_tile_ss.lib
+TILE_LIB_FAST := $(TILE_VIEWS)/tsu_tile_ff.lib
+TILE_LIB_TYP := $(TILE_VIEWS)/tsu_tile_tt.lib
 
 .PHONY: top-synth top-views top-floorplan top-place top-force
 
@@ -56,20 +55,8 @@ $(TOP_SYNTH_V): $(TOP_BUILD)/synth.stamp
 
 top-synth: $(TOP_SYNTH_V)
 
-# tile views, one corner a session, from the tile SDC without its driving cell
-$(TOP_VIEWS)/views.stamp: $(TILE_VIEW_ODB) constraints/tsu_tile.func.sdc constraints/tsu_tile.common.sdc flow/top/views.tcl top-force
-	$(call top_stamp,)
-
-$(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_LIB_TYP) &: $(TOP_VIEWS)/views.stamp
-	mkdir -p $(TOP_VIEWS)/sdc $(TOP_BUILD)/logs
-	cp constraints/tsu_tile.func.sdc $(TOP_VIEWS)/sdc/
-	grep -v '^ *set_driving_cell' constraints/tsu_tile.common.sdc >$(TOP_VIEWS)/sdc/tsu_tile.common.sdc
-	! grep -q set_driving_cell $(TOP_VIEWS)/sdc/*.sdc
-	for corner in slow fast typ; do \
-	  TILE_ODB=$(TILE_VIEW_ODB) TILE_SDC=$(TOP_VIEWS)/sdc/tsu_tile.func.sdc VIEW_CORNER=$$corner \
-	  TOP_VIEWS=$(TOP_VIEWS) openroad -threads 1 -no_init -no_splash -exit flow/top/views.tcl \
-	  >$(TOP_BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
-	done
+$(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_LIB_TYP): $(TILE_LEF)
+	test -f $@
 
 top-views: $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_LIB_TYP)
 
