@@ -112,7 +112,7 @@ planned and have no record in ``runs/``.
        against the estimate by the project's own size script and reported.
      - Own size script (``make size-report``) at synthesis and placement,
        and the README table: 8 x 19,663 tile instances after the clock tree
-       and 24,807 placed at the top, 182,111 in all.
+       and 24,714 placed at the top, 182,018 in all.
    * - 10
      - Memory and lookup port budgets count from the mean arrival at the
        top's registers, while the tile registers that capture them sit a

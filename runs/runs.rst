@@ -96,3 +96,14 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
      - n/a
      - 1,789 (synthesized, tiles aside)
      - L floorplan, leg 60.48 um wide, placement regions for the leg and the write stages; tile views from run 002
+   * - 011
+     - tsu_top
+     - 15b419d
+     - detailed placement
+     - +3.7
+     - 0
+     - +18.0
+     - n/a
+     - n/a
+     - 1,789 (synthesized, tiles aside)
+     - tile views from the routed tile (run 005); ideal clocks at the top

@@ -15,7 +15,7 @@ resolver and the register-ring entry.
 The top after detailed placement: the eight tile sites on the arm, the north
 strip with the write-distribution stages, the leg at the east end, and the crook
 (obstructed) above the arm. Picture made by `scripts/layout_image.tcl` from
-`build/flow_top/3_place.odb` at commit 3d3a57c.
+`build/flow_top/3_place.odb` of run 011 (commit 15b419d).
 
 ## Status
 
@@ -24,8 +24,8 @@ The tile is routed to GDS and has had a whole sign-off run (run 006): timing,
 clocks, power, IR drop, DRC, LVS, equivalence, gate-level simulation, coverage
 and mutants pass, and it fails only on 47 slews and 73 unbuffered input ports
 (listed in `signoff/pending`), after a naming fault of its crossing entries
-that is now mended. The top is built through detailed placement on views of
-the placed tile. Open: the tile's electrical items, the top's clock tree,
+that is now mended. The top is built through detailed placement on the routed
+tile's views. Open: the tile's electrical items, the top's clock tree,
 routing and whole sign-off run, flat timing across the hierarchy, the IR maps,
 and RTL freeze.
 
@@ -34,7 +34,7 @@ and RTL freeze.
 | throughput | 1 lookup per cycle | 1.0 (bench_lookups_per_cycle) | bench `test=workload`, commit 9657dc3 |
 | latency | at most 51 cycles | 50 (bench_latency_cycles) | bench `test=workload`, commit 9657dc3 |
 | tile setup, SS, OCV, placed | within 45 ps of 889 ps | +140.1 ps | run 002 |
-| top setup, SS, OCV, placed | within 45 ps of 889 ps | +5.5 ps | run 010 |
+| top setup, SS, OCV, placed | within 45 ps of 889 ps | +3.7 ps (on the routed tile's views) | run 011 |
 | tile setup and hold, routed, flow's own timing | met at SS and FF | setup +11.6 ps (SS), hold +17.5 ps (SS), +6.5 ps (FF) | run 005 |
 | tile setup and hold, both modes, sign-off | met at SS, TT and FF | setup +3.6 ps (func, SS), hold +5.4 ps (FF) | run 006 |
 | top setup and hold, sign-off | met at SS and FF | not run | |
@@ -42,7 +42,7 @@ and RTL freeze.
 | SLVT share | at most 32 % of cells | tile 12.1 % after the tree | run 003 |
 | tile utilization | 58 % at the floorplan | 57.99 % of the core | run 002 |
 | scan chains | at most 250 flops, balanced | tile 20 x 231-232 + 1 ring chain of 104; top 12 x 242-243 + 1 of 153 | runs 002, 010; `scripts/scan_shift_sim` passes all 181 chains |
-| size | about 175,000 placed instances | 182,111 (8 x 19,663 tile after the tree + 24,807 top placed) | `make size-report` |
+| size | about 175,000 placed instances | 182,018 (8 x 19,663 tile after the tree, fill aside, + 24,714 top placed) | `scripts/size_report.tcl` on runs 005 and 011 |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 9657dc3 |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst) with a record of each run that
