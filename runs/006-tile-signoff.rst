@@ -51,3 +51,14 @@ The run used the database built by the scripts of commit f4d3d4f. The next
 commit added a supply connection after each placement stage, which the routing
 stage already made, so the routed database should not change. It was not
 rebuilt to show this.
+
+A second whole run with ``--record``, after the crossing entries were mended,
+gave SIGNOFF OPEN with 25 checks passed and only the two electrical items
+open (run 007)::
+
+  PASS  crossings    10 of 10 items passed, 312 s
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN tsu_tile (not signed off): 25 passed; open: electrical; ...
+
+Its figures are in ``runs/signoff.csv``, against which later runs are compared.
+

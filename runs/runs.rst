@@ -85,6 +85,17 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
      - 0
      - 3,301
      - whole sign-off run: FAIL on electrical (47 slews, 73 unbuffered ports), crossings (entry names) and record; IR 0.458 %
+   * - 007
+     - tsu_tile
+     - 4039964
+     - sign-off
+     - +3.6
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 3,301
+     - whole sign-off run with --record: OPEN, 25 checks passed, electrical open (signoff/pending)
    * - 010
      - tsu_top
      - 3d3a57c

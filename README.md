@@ -20,14 +20,13 @@ strip with the write-distribution stages, the leg at the east end, and the crook
 ## Status
 
 Not signed off. The RTL, bench, protocol models and constraints are in place.
-The tile is routed to GDS and has had a whole sign-off run (run 006): timing,
-clocks, power, IR drop, DRC, LVS, equivalence, gate-level simulation, coverage
-and mutants pass, and it fails only on 47 slews and 73 unbuffered input ports
-(listed in `signoff/pending`), after a naming fault of its crossing entries
-that is now mended. The top is built through detailed placement on the routed
-tile's views. Open: the tile's electrical items, the top's clock tree,
-routing and whole sign-off run, flat timing across the hierarchy, the IR maps,
-and RTL freeze.
+The tile is routed to GDS, and its whole sign-off run gives SIGNOFF OPEN (run
+007): timing, clocks, power, IR drop, DRC, LVS, equivalence, gate-level
+simulation, coverage and mutants pass, and only 47 slews and 73 unbuffered
+input ports are open (listed in `signoff/pending`). The top is built through
+detailed placement on the routed tile's views. Open: the tile's electrical
+items, the top's clock tree, routing and whole sign-off run, flat timing across
+the hierarchy, the IR maps, and RTL freeze.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -36,9 +35,9 @@ and RTL freeze.
 | tile setup, SS, OCV, placed | within 45 ps of 889 ps | +140.1 ps | run 002 |
 | top setup, SS, OCV, placed | within 45 ps of 889 ps | +3.7 ps (on the routed tile's views) | run 011 |
 | tile setup and hold, routed, flow's own timing | met at SS and FF | setup +11.6 ps (SS), hold +17.5 ps (SS), +6.5 ps (FF) | run 005 |
-| tile setup and hold, both modes, sign-off | met at SS, TT and FF | setup +3.6 ps (func, SS), hold +5.4 ps (FF) | run 006 |
+| tile setup and hold, both modes, sign-off | met at SS, TT and FF | setup +3.6 ps (func, SS), hold +5.4 ps (FF) | runs 006, 007 |
 | top setup and hold, sign-off | met at SS and FF | not run | |
-| static IR drop at the virus power | tile 0.8 %, top 1.6 % (3 % per rail at 1.25 times) | tile 0.458 %; top not run | run 006 |
+| static IR drop at the virus power | tile 0.8 %, top 1.6 % (3 % per rail at 1.25 times) | tile 0.458 %; top not run | runs 006, 007 |
 | SLVT share | at most 32 % of cells | tile 12.1 % after the tree | run 003 |
 | tile utilization | 58 % at the floorplan | 57.99 % of the core | run 002 |
 | scan chains | at most 250 flops, balanced | tile 20 x 231-232 + 1 ring chain of 104; top 12 x 242-243 + 1 of 153 | runs 002, 010; `scripts/scan_shift_sim` passes all 181 chains |
