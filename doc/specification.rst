@@ -109,6 +109,10 @@ Index function
     ``bucket[i] = ^(masked_key[INDEX_BITS-1:0] & select[i])`` for ``i`` = 0 to
     10, where ``select[i]`` are eleven programmable masks and
     ``masked_key = key & key_mask``. It is computed between T0 and T1.
+    It is the XOR-based form of the programmable bit-selection index of a
+    direct-mapped cache (*Evaluation of cache architectures for a low-power
+    microcontroller system*, section 2.2.5, Indexing / Hashing, and section
+    3.2.1.2, Indexing configuration), with one selection mask per address bit.
 
 Compare array
     Way ``w`` is bits ``[144w+143:144w]`` of the bucket (key, valid, version,
