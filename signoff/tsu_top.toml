@@ -96,6 +96,13 @@ gds = "build/flow_tile/6_final.gds"
 lib = { slow = "$tile_views/tsu_tile_ss.lib", typical = "$tile_views/tsu_tile_tt.lib", fast = "$tile_views/tsu_tile_ff.lib" }
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_tile*"]
+modes = ["func"]
+reason = "each tile takes both raw resets into a tsu_reset_sync of its own, whose stages the tile's own crossings check finds; the top's check does not search inside a macro"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]

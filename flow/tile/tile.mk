@@ -74,8 +74,8 @@ TILE_OPENROAD := /usr/bin/time -f '%e s elapsed, %M kB peak' openroad -no_init -
 # never for a newer date alone.
 define tile_inputs
 	@mkdir -p $(@D)/logs $(@D)/reports
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-eco tile-final tile-views tile-handoff \

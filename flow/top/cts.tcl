@@ -50,11 +50,15 @@ proc tree_path {net points prefix} {
   return $net
 }
 
-# binary tree over tile pins sorted west to east, from a driver at x on the row
+# binary tree over tile pins sorted west to east, from a driver at x on the row;
+# the node of each pair of tiles is kept, since the top's own clocks hang on it
 proc tree_level {net x y pins prefix} {
   if {[llength $pins] == 1} {
     [lindex $pins 0 1] connect $net
     return
+  }
+  if {[llength $pins] == 2} {
+    lappend ::pair_nodes [list $x $net]
   }
   set half [expr {[llength $pins] / 2}]
   foreach side {0 1} group [list [lrange $pins 0 $half-1] [lrange $pins $half end]] {
@@ -74,82 +78,94 @@ proc port_center {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
-# The tree builder first builds the trees of the top's own registers, gated
-# branches included, with the tiles off the clock nets. It counts a clock gate
-# as a sink without delay, so its insertion delay buffers would make the gated
-# branches later still, and they are left out. With a buffer of ours
-# at their root it clones that buffer as if it were a clock gate and leaves the
-# clones without a tree.
+# The designed tree of each clock: a trunk from its port down the leg and west
+# along the north strip to the middle of the row, then an equal-length binary
+# tree to the eight tile pins.
 set tiles [lsort -dictionary [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}
 }]]
-set tile_pins [dict create]
+set leg_x [lindex [port_center clk] 0]
+set tile_top [expr {[[[$block findInst [lindex $tiles 0]] getBBox] yMax] / double($dbu)}]
+set top_nets {}
 foreach {clock offset} $::env(TOP_CTS_ROWS) {
+  set row_y [expr {$tile_top + $offset}]
+  set port_net [[$block findBTerm $clock] getNet]
+  set pins {}
   foreach name $tiles {
     set iterm [[$block findInst $name] findITerm $clock]
     set box [$iterm getBBox]
-    dict lappend tile_pins $clock [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $iterm]
+    lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $iterm]
     $iterm disconnect
   }
-}
-clock_tree_synthesis -root_buf $::env(TOP_CTS_BUFFER) -buf_list $::env(TOP_CTS_BUFFER) \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
-  -distance_between_buffers $spacing -repair_clock_nets -dont_use_dummy_load -no_insertion_delay
-
-# The designed tree of each clock: a trunk from its port down the leg and
-# west along the north strip to the middle of the row, then an equal-length
-# binary tree to the eight tile pins. The top's own tree hangs on a tap at the
-# middle.
-set leg_x [lindex [port_center clk] 0]
-set tile_top [expr {[[[$block findInst [lindex $tiles 0]] getBBox] yMax] / double($dbu)}]
-foreach {clock offset} $::env(TOP_CTS_ROWS) {
-  set row_y [expr {$tile_top + $offset}]
-  set pins [dict get $tile_pins $clock]
   set middle [expr {([lindex $pins 0 0] + [lindex $pins end 0]) / 2.0}]
-
-  # The tree builder buffered the wire from the port to its root. Those
-  # buffers go, and the root moves to the tap.
-  set port_net [[$block findBTerm $clock] getNet]
-  set net $port_net
-  while {[llength [set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]] == 1} {
-    set inst [[lindex $loads 0] getInst]
-    set output [[$inst findITerm Y] getNet]
-    if {![string match BUF* [[$inst getMaster] getName]] || [llength [$output getITerms]] != 2} {
-      break
-    }
-    odb::dbInst_destroy $inst
-    if {$net ne $port_net} {
-      odb::dbNet_destroy $net
-    }
-    set net $output
-  }
-  set tap_net [clock_net ${clock}_top]
-  foreach root $loads {
-    $root disconnect
-    $root connect $tap_net
-  }
-  if {$net ne $port_net} {
-    odb::dbNet_destroy $net
-  }
-  set box [[[lindex $loads 0] getInst] getBBox]
-  set root_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  puts [format "top cts: %s tree root %s at x %.1f um" $clock [[[lindex $loads 0] getInst] getName] $root_x]
+  set sinks [$port_net getITerms]
 
   lassign [port_center $clock] port_x port_y
   set trunk [tree_cell ${clock}_root $port_x $port_y $port_net]
   set trunk [tree_path $trunk [list $port_x $port_y $leg_x $port_y $leg_x $row_y $middle $row_y] ${clock}_trunk]
   set tiles_root [tree_cell ${clock}_tiles $middle $row_y $trunk]
+  set pair_nodes {}
   tree_level $tiles_root $middle $row_y $pins ${clock}_tree
 
-  set tap [tree_path $trunk [list $middle $row_y $root_x $row_y] ${clock}_tap]
-  set tap_cell [odb::dbInst_create $block $tree_buffer ${clock}_top_tap]
-  $tap_cell setLocation [expr {round($root_x * $dbu)}] [expr {round(($row_y + 1.0) * $dbu)}]
-  $tap_cell setPlacementStatus PLACED
-  [$tap_cell findITerm A] connect $tap
-  [$tap_cell findITerm Y] connect $tap_net
-  lappend tree_cells $tap_cell
+  # The top's own registers take their clock from the node of the nearest pair
+  # of tiles, so that each write stage is clocked with the tiles it feeds and
+  # no branch of the top's tree spans the row. Each clock gate has a buffer of
+  # its own on the node, and one more takes the ungated registers. The balance
+  # stage then delays each of these taps on its own.
+  set groups [dict create]
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set nearest 0
+    for {set index 1} {$index < [llength $pair_nodes]} {incr index} {
+      if {abs([lindex $pair_nodes $index 0] - $x) < abs([lindex $pair_nodes $nearest 0] - $x)} {
+        set nearest $index
+      }
+    }
+    dict lappend groups $nearest $iterm
+  }
+  dict for {index group} $groups {
+    lassign [lindex $pair_nodes $index] node_x node_net
+    set tap_net NULL
+    set gates 0
+    foreach iterm $group {
+      $iterm disconnect
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        set gate_tap [odb::dbInst_create $block $tree_buffer ${clock}_gate_tap_${index}_$gates]
+        $gate_tap setLocation [expr {round(($node_x + 2.0 * ($gates + 1)) * $dbu)}] [expr {round(($row_y + 1.0) * $dbu)}]
+        $gate_tap setPlacementStatus PLACED
+        [$gate_tap findITerm A] connect $node_net
+        [$gate_tap findITerm Y] connect [clock_net ${clock}_gate_${index}_$gates]
+        $iterm connect [[$gate_tap findITerm Y] getNet]
+        lappend tree_cells $gate_tap
+        set gated [[$inst findITerm GCLK] getNet]
+        $gated rename ${clock}_gated_${index}_$gates
+        lappend top_nets [$gated getName]
+        incr gates
+        continue
+      }
+      if {$tap_net eq "NULL"} {
+        set tap_net [clock_net ${clock}_top_$index]
+        set tap_cell [odb::dbInst_create $block $tree_buffer ${clock}_top_tap_$index]
+        $tap_cell setLocation [expr {round($node_x * $dbu)}] [expr {round(($row_y + 1.0) * $dbu)}]
+        $tap_cell setPlacementStatus PLACED
+        [$tap_cell findITerm A] connect $node_net
+        [$tap_cell findITerm Y] connect $tap_net
+        lappend tree_cells $tap_cell
+        lappend top_nets [$tap_net getName]
+      }
+      $iterm connect $tap_net
+    }
+    puts [format "top cts: %s tap %d at x %.1f um, %d sinks, %d clock gates" $clock $index $node_x [llength $group] $gates]
+  }
 }
 puts "top cts: [llength $tree_cells] cells in the designed trees"
+
+# the tree builder's trees below the taps and the clock gates only
+clock_tree_synthesis -root_buf $::env(TOP_CTS_BUFFER) -buf_list $::env(TOP_CTS_BUFFER) \
+  -clk_nets $top_nets -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
+  -distance_between_buffers $spacing -repair_clock_nets -dont_use_dummy_load
 
 global_connect
 write_db $::env(TOP_OUT)

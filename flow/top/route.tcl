@@ -15,8 +15,8 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(TOP_REPORT
 estimate_parasitics -global_routing
 report_corner_timing 5_1_global_route
 
-# repair against global-route parasitics
-repair_design
+# repair against global-route parasitics, with a slew margin for the routed wires
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -setup_margin $::env(TOP_SETUP_MARGIN) \
   -max_buffer_percent 20

@@ -31,6 +31,7 @@ TOP_CTS_BALANCE := 5
 TOP_CTS_LEAD := 12
 TOP_SETUP_MARGIN := 10
 TOP_HOLD_MARGIN := 10
+TOP_SLEW_MARGIN := 20
 TOP_CLOCK_LIMITS := TOP_LIMIT=15 ADJACENT_LIMIT=20
 
 # routing, clock nets on the two lowest-resistance layers
@@ -46,8 +47,8 @@ TOP_CELL_LEFS := $(foreach vt,L R,$(TILE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_2
 # so a stage that depends on it reruns only then.
 define top_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum /dev/null $(filter-out top-force,$^); echo '$(1)'; } >$@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum /dev/null $(filter-out top-force,$^); echo '$(1)'; } >$$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 TOP_THREADS := 8
@@ -167,11 +168,12 @@ top-cts: $(TOP_CTS_ODB)
 
 # global route, repair and fill
 $(TOP_BUILD)/grt.stamp: $(TOP_CTS_ODB) flow/top/route.tcl flow/top/corners.tcl flow/top/timing.tcl top-force
-	$(call top_stamp,$(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENTS) $(TOP_FILL_CELLS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
+	$(call top_stamp,$(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENTS) $(TOP_FILL_CELLS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_SLEW_MARGIN))
 
 $(TOP_GRT_ODB): $(TOP_BUILD)/grt.stamp
 	$(call top_openroad,route,TOP_IN=$(TOP_CTS_ODB) TOP_OUT=$@ TOP_LAYER_ADJUSTMENTS='$(TOP_LAYER_ADJUSTMENTS)' \
-	  TOP_FILL_CELLS='$(TOP_FILL_CELLS)' TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN))
+	  TOP_FILL_CELLS='$(TOP_FILL_CELLS)' TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	  TOP_SLEW_MARGIN=$(TOP_SLEW_MARGIN))
 
 # detailed route, which must end without a violation
 $(TOP_BUILD)/route.stamp: $(TOP_GRT_ODB) flow/scripts/detail_route.tcl top-force
