@@ -359,24 +359,33 @@ ring_clk tree 4.5 um above them. Every wire of the designed part gets
 repeaters at equal steps of at most 70 um, so mirrored branches hold the same
 cells at the same distances. All of it is BUFx12 in LVT.
 
-The tree builder first builds the trees of the top's own registers, gated
-branches included, with the tile pins taken off the clock nets. Its buffers
-on the wire from the port to its root are then removed, and its root hangs
-on a tap from the trunk's end in the middle of the row. A root buffer of the
-project's own ahead of the tree builder is cloned by it as if it were a clock
-gate, and the clones get no tree, so the order matters. Its insertion delay
-buffers are left out, because it counts a clock gate as a sink without delay
-and would make the gated branches later still.
+The top's own registers take their clock from the branch buffer of the
+nearest pair of tiles, by the x position of each register. Each write stage's
+clock gate sits beside its pair of tiles, so its data registers are clocked
+with the tiles they feed, and no branch of the built part spans the row. On
+each pair node a BUFx12 tap drives the ungated registers near it, and every
+clock gate has a BUFx12 tap of its own. The tree builder then builds the
+trees below the taps and the clock gates only (``-clk_nets``), so the
+designed part is not buffered again. The gated nets are renamed for that
+list, since the names that synthesis gives them hold brackets. The tree
+builder clones a tap with few, scattered sinks, and the clone is a tap of
+its own.
 
 The tile registers sit the tile's insertion delay behind the tile pin. The
 tile's view stage writes the mean register arrival behind each clock pin at
 each corner (``tsu_tile_CORNER.insertion``). The balance step at the start
-of ``flow/top/cts_repair.tcl`` measures at SS the mean arrival
-at the top's registers and at the tile registers (leaf buffer output plus
-insertion), and puts BUFx2 delay buffers at the root of whichever side is
-early until the top's registers lead the tile registers by 12 ps, within
-the 15 ps of the plan. The lead is there because the tile's view puts its
-registers at the pin's arrival plus its shortest internal clock path, so the
+of ``flow/top/cts_repair.tcl`` measures at SS the mean arrival at the
+registers of each tap and at the tile registers (leaf buffer output plus
+insertion). A tap that is early gets BUFx2 delay buffers at its input,
+placed beside it, until its registers lead the tile registers by 12 ps,
+within the 15 ps of the plan. The first buffer's step, read with the tap's
+wire still on the node, is short of the rest (14 to 19 ps against 18.6 ps
+in the trial of run 017), so a far tap takes four fifths of the count it
+gives and then a second round. If a tap is more than 17 ps later than the
+tiles, every pair of tiles gets a BUFx12 between its node and its two tile
+pins first, since the tile pins are too heavy a load for a BUFx2. The lead
+is there because the tile's view puts its registers at the pin's arrival
+plus its shortest internal clock path, so the
 timer at the top sees them earlier than they are, which costs the memory
 inputs their margin. ``flow/top/clock_report.tcl`` then writes, for each
 corner in a session of its own, every tile's register arrival against the

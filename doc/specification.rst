@@ -533,8 +533,9 @@ corners while cell delay is not, so the spread between tile 0 and tile 7
 would change with the corner. Adjacent tiles' key-chain registers differ by
 at most 20 ps at every corner.
 
-The top's registers take a branch balanced to the tiles' insertion delay, read
-from the tiles' timing views, so that the registers of each tile arrive within
+The top's registers take branches from the tree's node of the nearest pair of
+tiles, each balanced to the tiles' insertion delay, read from the tiles'
+timing views, so that the registers of each tile arrive within
 15 ps of the mean arrival at the top's registers at every corner. The memory
 and lookup port budgets count from that mean, so the balance is what makes
 them valid for the tile registers that capture them. ``ring_clk`` follows the

@@ -42,11 +42,12 @@ phase() {
 }
 
 # The tile's own sign-off run comes before the top's, whose levels check reads
-# it. Cores: the top flow takes 8 threads and the tile's run 6; the top's run
-# then takes 12 beside three single-threaded checks.
+# it. Cores: the top flow takes 8 threads (12 in detailed routing) and the
+# tile's run 3; the top's run then takes 14, mostly for DRC, beside three
+# short single-threaded checks.
 phase tile
-phase top "signoff-tile SIGNOFF_CORES=6" scan-sim-tile xcheck-tile xcheck-top
-phase "signoff-top SIGNOFF_CORES=12" scan-sim-top top-clocks flat-timing
+phase top "signoff-tile SIGNOFF_CORES=3" scan-sim-tile xcheck-tile xcheck-top
+phase "signoff-top SIGNOFF_CORES=14" scan-sim-top top-clocks flat-timing
 phase ir-tiles size-report
 
 echo "$(( steps - failed )) of $steps steps passed"

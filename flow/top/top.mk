@@ -52,11 +52,12 @@ define top_stamp
 endef
 
 TOP_THREADS := 8
+TOP_ROUTE_THREADS := 12
 top_threads = $(TOP_THREADS)
 
 define top_openroad
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
-	threads=$(top_threads); \
+	threads=$(or $(3),$(top_threads)); \
 	TOP_THREADS=$$threads THREADS=$$threads TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) TOP_VT='$(TOP_VT)' TOP_DONT_USE='$(TOP_DONT_USE)' TOP_MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
 	TOP_SDC=$(TOP_SDC) TOP_REPORTS=$(TOP_BUILD)/reports TILE_LIB=$(TILE_LIB_SLOW) \
 	TILE_LIB_SLOW=$(TILE_LIB_SLOW) TILE_LIB_FAST=$(TILE_LIB_FAST) $(2) \
@@ -145,11 +146,11 @@ $(TOP_BUILD)/4_1_cts_tree.odb: $(TOP_BUILD)/cts_tree.stamp
 # repair at both corners with the trees in place
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/4_1_cts_tree.odb flow/top/cts_repair.tcl flow/top/corners.tcl flow/top/timing.tcl \
     $(TILE_VIEWS)/tsu_tile_ss.insertion top-force
-	$(call top_stamp,$(TOP_CTS_DELAY_BUFFER) $(TOP_CTS_BALANCE) $(TOP_CTS_LEAD) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
+	$(call top_stamp,$(TOP_CTS_BUFFER) $(TOP_CTS_DELAY_BUFFER) $(TOP_CTS_BALANCE) $(TOP_CTS_LEAD) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
 
 $(TOP_CTS_ODB): $(TOP_BUILD)/cts.stamp
 	$(call top_openroad,cts_repair,TOP_IN=$(TOP_BUILD)/4_1_cts_tree.odb TOP_OUT=$@ \
-	  TOP_CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) TOP_CTS_BALANCE=$(TOP_CTS_BALANCE) TOP_CTS_LEAD=$(TOP_CTS_LEAD) TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN))
+	  TOP_CTS_BUFFER=$(TOP_CTS_BUFFER) TOP_CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) TOP_CTS_BALANCE=$(TOP_CTS_BALANCE) TOP_CTS_LEAD=$(TOP_CTS_LEAD) TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN))
 
 # the tile balance of each clock at each corner
 define top_clock_report
@@ -177,11 +178,11 @@ $(TOP_GRT_ODB): $(TOP_BUILD)/grt.stamp
 
 # detailed route, which must end without a violation
 $(TOP_BUILD)/route.stamp: $(TOP_GRT_ODB) flow/scripts/detail_route.tcl top-force
-	$(call top_stamp,)
+	$(call top_stamp,$(TOP_ROUTE_THREADS))
 
 $(TOP_FINAL_ODB) $(TOP_BUILD)/6_final.def &: $(TOP_BUILD)/route.stamp
 	$(call top_openroad,flow/scripts/detail_route.tcl,STAGE_INPUT=$(TOP_GRT_ODB) STAGE_OUTPUT=$(TOP_FINAL_ODB) \
-	  MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) REPORT_DIR=$(TOP_BUILD)/reports)
+	  MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) REPORT_DIR=$(TOP_BUILD)/reports,$(TOP_ROUTE_THREADS))
 	grep -q 'Number of violations = 0\.$$' $(TOP_BUILD)/logs/detail_route.log
 
 top-route: $(TOP_FINAL_ODB)

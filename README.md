@@ -80,7 +80,7 @@ needs Rumur (Debian package `rumur`) and is not part of CI.
 | `make ci` | the landing checks, run by `.ci/run`: lock, design, bench and coverage at both levels, mutants at the top, the tile through global placement with its floorplan, supply and macro checks, and the early sign-off run of both levels |
 | `make tile` | the tile from synthesis to GDS, views and hand-off set |
 | `make top` | the top from synthesis to GDS and its hand-off set, on the tile's views |
-| `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks (`scripts/signoff_all.sh`) |
+| `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks (`scripts/signoff_all.sh`), in four phases whose steps run side by side: the tile; the top flow beside the tile's sign-off run and the simulations; the top's sign-off run beside the clock report, flat timing and the top's scan simulation; IR per tile instance and the size report |
 | `make scan-sim-tile`, `make scan-sim-top` | scan shift simulation through every chain |
 | `make xcheck-tile`, `make xcheck-top` | four-state reset simulation of the control outputs |
 | `make flat-timing` | flat timing across the hierarchy, SS and FF, func and shift |
