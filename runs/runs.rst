@@ -173,3 +173,14 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
      - 0
      - n/a
      - database rebuilt from the routed DEF; flat timing, clock report and the sign-off groups that ended, see the record
+   * - 018
+     - tsu_tile
+     - ff15dfc
+     - post-route repair (stopped)
+     - +20.1 (estimated)
+     - 0
+     - n/a
+     - 0
+     - 465 markers after pass 3
+     - n/a
+     - wires kept through extraction and guides of untouched nets cleared; the route still did not converge

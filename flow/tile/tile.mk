@@ -188,8 +188,8 @@ $(TILE_FINAL_ODB) $(TILE_FINAL_DEF) &: $(TILE_BUILD)/6_final.inputs
 	grep -q 'Number of violations = 0\.$$' $(TILE_BUILD)/logs/5_2_route.log
 
 # Port buffers and slew repair on the routed tile, then an incremental route.
-# It is not part of the flow: its detailed route ended its first pass with
-# 737,767 markers (run 013).
+# It is not part of the flow: its detailed route did not converge (runs 013
+# and 018).
 tile-eco: $(TILE_FINAL_ODB)
 	$(TILE_ENV) STAGE_INPUT=$(TILE_FINAL_ODB) STAGE_OUTPUT=$(TILE_ECO_ODB) CLOCK_TREE_BUILT=1 \
 		PORT_BUFFER=$(TILE_PORT_BUFFER) SLEW_MARGIN=$(TILE_SLEW_MARGIN) FILL_CELLS='$(TILE_ECO_FILL_CELLS)' \
