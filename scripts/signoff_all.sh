@@ -43,10 +43,10 @@ phase() {
 
 # The tile's own sign-off run comes before the top's, whose levels check reads
 # it. Cores: the top flow takes 8 threads (12 in detailed routing) and the
-# tile's run 3; the top's run then takes 14, mostly for DRC, beside three
+# tile's run 7; the top's run then takes 14, mostly for DRC, beside three
 # short single-threaded checks.
 phase tile
-phase top "signoff-tile SIGNOFF_CORES=3" scan-sim-tile xcheck-tile xcheck-top
+phase top "signoff-tile SIGNOFF_CORES=7" scan-sim-tile xcheck-tile xcheck-top
 phase "signoff-top SIGNOFF_CORES=14" scan-sim-top top-clocks flat-timing
 phase ir-tiles size-report
 

@@ -9,6 +9,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TOP_MAX_ROUTING_LAYER := M7
 TOP_CTS_ODB := $(TOP_BUILD)/4_cts.odb
 TOP_GRT_ODB := $(TOP_BUILD)/5_1_grt.odb
+TOP_ROUTE_ODB := $(TOP_BUILD)/6_1_route.odb
 TOP_FINAL_ODB := $(TOP_BUILD)/6_final.odb
 TOP_GDS := $(TOP_BUILD)/6_final.gds
 
@@ -180,10 +181,17 @@ $(TOP_GRT_ODB): $(TOP_BUILD)/grt.stamp
 $(TOP_BUILD)/route.stamp: $(TOP_GRT_ODB) flow/scripts/detail_route.tcl top-force
 	$(call top_stamp,$(TOP_ROUTE_THREADS))
 
-$(TOP_FINAL_ODB) $(TOP_BUILD)/6_final.def &: $(TOP_BUILD)/route.stamp
-	$(call top_openroad,flow/scripts/detail_route.tcl,STAGE_INPUT=$(TOP_GRT_ODB) STAGE_OUTPUT=$(TOP_FINAL_ODB) \
+$(TOP_ROUTE_ODB) $(TOP_BUILD)/6_1_route.def &: $(TOP_BUILD)/route.stamp
+	$(call top_openroad,flow/scripts/detail_route.tcl,STAGE_INPUT=$(TOP_GRT_ODB) STAGE_OUTPUT=$(TOP_ROUTE_ODB) \
 	  MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) REPORT_DIR=$(TOP_BUILD)/reports,$(TOP_ROUTE_THREADS))
 	grep -q 'Number of violations = 0\.$$' $(TOP_BUILD)/logs/detail_route.log
+
+# names that the netlist and SPEF readers take back
+$(TOP_BUILD)/names.stamp: $(TOP_ROUTE_ODB) flow/top/names.tcl top-force
+	$(call top_stamp,)
+
+$(TOP_FINAL_ODB) $(TOP_BUILD)/6_final.def &: $(TOP_BUILD)/names.stamp
+	$(call top_openroad,names,TOP_IN=$(TOP_ROUTE_ODB) TOP_OUT=$(TOP_FINAL_ODB))
 
 top-route: $(TOP_FINAL_ODB)
 

@@ -10,13 +10,13 @@ top level (`tsu_top`) shaped as an L: the tiles run along the south edge facing
 the stage memory, and the leg at the east end holds the update sequencer, the
 resolver and the register-ring entry.
 
-![tsu_top after global routing](doc/images/tsu_top_cts.png)
+![tsu_top routed](doc/images/tsu_top_routed.png)
 
-The top after its clock trees, global routing and fill: the eight tile sites on
-the arm, the north strip with the write-distribution regions and the middle
-register of lkup_valid over tile 4, the leg at the east end, and the crook
-(obstructed) above the arm. Picture made by `scripts/layout_image.tcl` from
-`build/flow_top/5_1_grt.odb` of run 015.
+The routed top: the eight tile sites on the arm, the north strip with the
+write-distribution regions and the middle register of lkup_valid over tile 4,
+the leg at the east end, and the crook (obstructed) above the arm. Picture
+made by `scripts/layout_image.tcl` from `build/flow_top/6_final.odb` of run
+017 (commit ff15dfc).
 
 ## Status
 
