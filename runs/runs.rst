@@ -173,6 +173,17 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
      - 0
      - n/a
      - database rebuilt from the routed DEF; flat timing, clock report and the sign-off groups that ended, see the record
+   * - 017
+     - tsu_top
+     - fa99a92
+     - make signoff, whole sign-off run
+     - -16.0 (sign-off)
+     - n/a
+     - -24.9 (FF, sign-off)
+     - 0
+     - 0
+     - n/a
+     - taps at the pair nodes, balanced one by one; names stage after routing; see the record
    * - 018
      - tsu_tile
      - ff15dfc

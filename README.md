@@ -21,35 +21,35 @@ made by `scripts/layout_image.tcl` from `build/flow_top/6_final.odb` of run
 ## Status
 
 Not signed off. The RTL is frozen from commit 3ec5ef2 (see the specification's
-RTL freeze); its last change is in c7332ea. Both levels are routed to GDS.
+RTL freeze); its last change is in c7332ea. Both levels are routed to GDS, and
+`make signoff` ran whole at commit fa99a92 (run 017; the flow's stages before
+the top's names stage were built by the same command at ff15dfc, whose chain
+fa99a92 keeps).
 
-- The tile's whole sign-off run gives SIGNOFF OPEN (runs 007 and 014): timing,
+- The tile's whole sign-off run gives SIGNOFF OPEN (runs 014 and 017): timing,
   clocks, power, IR drop, DRC, LVS, equivalence, gate-level simulation,
   coverage and mutants pass, and 47 slews and 73 unbuffered ports are open
-  (`signoff/pending`). A repair stage after routing did not converge (run 013).
-- The top is rebuilt on the frozen RTL with its designed clock trees and routed
-  with no violation (runs 015 and 016). Its first whole sign-off run (run 016,
-  on a database rebuilt from the routed DEF) passes lock, design, bench,
-  coverage (99.5 % of lines, 99.3 % of branches), RTL, equivalence, gate-level
-  simulation, size, placement, grid, macros, corners and LVS. Setup misses by
-  109.5 ps and hold by 73.7 ps; 63 slews are over the limit; the reset
-  crossing check stops at the tiles' reset pins; parasitics, power and IR
-  stop on instance names that the DEF round trip changed. DRC, clocks and the
-  SDC checks had not ended. Flat timing across the hierarchy misses setup by
-  161.5 ps and hold by 75.3 ps, and the tile registers sit up to 33.6 ps from
-  the top registers' mean against the plan's 15 ps. Every miss is a row in
-  `signoff/pending`.
+  (`signoff/pending`). The repair stage after routing does not converge yet
+  (runs 013 and 018).
+- The top's whole sign-off run (run 017) passes lock, design, bench,
+  coverage, mutants, structure, crossings, RTL, equivalence, gate-level
+  simulation, size, placement, grid, macros, corners, parasitics, power,
+  routing and LVS. Setup misses by 16.0 ps (memory read data into the tiles)
+  and hold by 24.9 ps (inputs into the leg's registers, FF); 8 slews are over
+  the limit; VSS drops 1.85 % against 1.6 %. Flat timing across the hierarchy
+  misses setup by 50.9 ps and hold by 30.3 ps, and tile 7's registers arrive
+  56.1 ps after tile 6's (SS). Every miss is a row in `signoff/pending`.
 
 | target | specification | measured | where |
 |---|---|---|---|
 | throughput | 1 lookup per cycle | 1.0 (bench_lookups_per_cycle) | bench `test=workload`, run 014 and the top's function run at 9de078e |
 | latency | at most 51 cycles | 50 (bench_latency_cycles) | same |
 | tile setup and hold, both modes, sign-off | met at SS, TT and FF | setup +3.6 ps (func, SS), hold +5.4 ps (FF) | runs 007, 014 |
-| top setup and hold, both modes, sign-off | met at SS, TT and FF | setup -109.5 ps (func, SS), hold -73.7 ps (FF) | run 016 |
-| flat timing across the hierarchy | met at SS and FF | setup -161.5 ps (SS func), hold -75.3 ps (SS shift), -74.4 ps (FF func) | `make flat-timing`, run 016 |
-| tile registers against the top's mean | within 15 ps at every corner | clock report +0.9 to +3.6 (SS), -17.6 (TT), -27.0 ps (FF); flat up to 33.6 ps (SS) | `make top-clocks`, `make flat-timing`, run 016 |
-| adjacent tiles' key-chain registers | within 20 ps at every corner | 3.3 ps (clock report), 15.7 ps (flat) | run 016 |
-| static IR drop at the virus power | tile 0.8 %, top 1.6 % | tile 0.458 %; top not run at sign-off | runs 014, 015 |
+| top setup and hold, both modes, sign-off | met at SS, TT and FF | setup -16.0 ps (func, SS), hold -24.9 ps (FF) | run 017 |
+| flat timing across the hierarchy | met at SS and FF | setup -50.9 ps (SS func), hold -30.3 ps (FF func), -21.4 ps (FF shift), -8.6 ps (SS shift) | `make flat-timing`, run 017 |
+| tile registers against the top's mean | within 15 ps at every corner | clock report -25.2 to -7.2 ps (SS), -33.6 ps (TT), -37.0 ps (FF); flat tiles 0 to 6 within 26.5 ps (SS) and 9.9 ps (FF), tile 7 74.8 ps (SS) | `make top-clocks`, `make flat-timing`, run 017 |
+| adjacent tiles' key-chain registers | within 20 ps at every corner | 9.2 ps (clock report); flat 17.5 ps for tiles 0 to 6, 56.1 ps from tile 6 to tile 7 (SS) | run 017 |
+| static IR drop at the virus power | tile 0.8 %, top 1.6 % | tile 0.458 %; top VSS 1.85 %, VDD within | runs 014, 017 |
 | static IR drop per tile instance at 1.25 times | 3 % per rail | worst 2.725 % (u_tile0, VSS: 15.05 mV of the top and 4.02 mV of the tile's own), with an estimated activity of the top's own cells; IR maps in `doc/images/ir/` | `scripts/ir_drop` on the routed top, run 016 |
 | SLVT share | at most 32 % of cells | 10.3 % (tile 12.1 %, top 0 %) | `scripts/size_report.tcl` on the tile of run 014 and the globally routed top of run 015 |
 | tile utilization | 58 % at the floorplan | 57.99 % of the core | run 002 |
