@@ -99,3 +99,48 @@ before repair, and the taps load the pair nodes unequally (pair 6-7 carries
 the leg's tap and three clock gates, pair 0-1 one gate and two taps), so the
 H-tree's branches are no longer equal. A single buffer on each pair node for
 all of its taps would keep the node loads equal.
+
+Sign-off
+--------
+
+``make signoff`` at fa99a92 (``scripts/signoff_all.sh``, log lines)::
+
+  PASS tile (1 s)
+  PASS top (289 s)
+  PASS signoff-tile (930 s), SIGNOFF OPEN
+  PASS scan-sim-tile (25 s)
+  PASS xcheck-tile (1 s)
+  PASS xcheck-top (6 s)
+  FAIL signoff-top (4188 s)
+  PASS scan-sim-top (294 s)
+  FAIL top-clocks (139 s)
+  FAIL flat-timing (1078 s)
+  FAIL ir-tiles (94 s)
+  PASS size-report (6 s)
+
+The top's run ended ``SIGNOFF FAIL tsu_top (not signed off): 24 passed;
+failed: ir, clocks, record; open: slack, electrical, levels``. DRC passed in
+35 minutes on 14 cores; the SDC audit took 69 minutes.
+
+- slack (open): setup -16.0 ps at SS, mem_rd_data[1519] into u_tile2's
+  write port, 83 of 14,914 endpoints; hold -20.7 ps (SS), -22.4 ps (TT) and
+  -24.9 ps (FF), scan_in[170] into u_resolver/hop_phv[1] SI, 827 endpoints
+  at FF.
+- electrical (open): 8 slews over 0.32 ns at SS, worst 0.365 ns at
+  place12591/A.
+- ir (failed, now a pending row): VSS 1.85 % at u_tile0 against 1.6 %; VDD
+  passes.
+- clocks (failed, now pending rows): u_top_regs/lookup_west is clocked
+  57.0 ps before the port registers' mean at SS (limit 44.45 ps), and
+  u_top_regs/lookup_middle's clock pin has a 104.2 ps slew at TT (limit
+  60 ps).
+- record (failed, now a pending row): runs/signoff.csv has no row of the
+  top; the targets do not pass ``--record``.
+- levels (open): the tile's run is OPEN.
+
+The ir-tiles step stopped on its own rule: it counted the tiles' pins,
+which take their activity from the tile's file, among the top's pins
+(66,852 of 80,859 annotated). With the tiles' pins left out
+(``scripts/ir_power.tcl`` after fa99a92), 60,370 of the top cells' 67,515
+pins carry the sign-off activity, 89 % against the script's 95 %, so no drop
+figure came out of this run.

@@ -31,11 +31,15 @@ if {$::env(IR_ACTIVITY) ne ""} {
   set_power_activity -global -activity $::env(IR_GLOBAL_ACTIVITY) -duty 0.5 -clock [get_clocks clk]
 }
 
-# activity coverage of the cell pins
+# activity coverage of the cell pins; a hardened block's pins take their
+# activity from the block's own file
 set pins 0
 set annotated 0
 foreach pin [get_pins -hierarchical *] {
   if {[get_property $pin direction] ni {input output}} {
+    continue
+  }
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] getName] in $::env(IR_BLOCKS)} {
     continue
   }
   incr pins

@@ -38,7 +38,11 @@ fa99a92 keeps).
   and hold by 24.9 ps (inputs into the leg's registers, FF); 8 slews are over
   the limit; VSS drops 1.85 % against 1.6 %. Flat timing across the hierarchy
   misses setup by 50.9 ps and hold by 30.3 ps, and tile 7's registers arrive
-  56.1 ps after tile 6's (SS). Every miss is a row in `signoff/pending`.
+  56.1 ps after tile 6's (SS). The top's run also fails its clock checks
+  (one port register 57.0 ps early, one clock slew of 104.2 ps) and its
+  record check (no recorded run of the top yet), and the IR script per tile
+  instance stopped on its activity coverage (89 % of 95 %). Every miss is a
+  row in `signoff/pending`.
 
 | target | specification | measured | where |
 |---|---|---|---|
