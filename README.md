@@ -54,11 +54,11 @@ fa99a92 keeps).
 | tile registers against the top's mean | within 15 ps at every corner | clock report -25.2 to -7.2 ps (SS), -33.6 ps (TT), -37.0 ps (FF); flat tiles 0 to 6 within 26.5 ps (SS) and 9.9 ps (FF), tile 7 74.8 ps (SS) | `make top-clocks`, `make flat-timing`, run 017 |
 | adjacent tiles' key-chain registers | within 20 ps at every corner | 9.2 ps (clock report); flat 17.5 ps for tiles 0 to 6, 56.1 ps from tile 6 to tile 7 (SS) | run 017 |
 | static IR drop at the virus power | tile 0.8 %, top 1.6 % | tile 0.458 %; top VSS 1.85 %, VDD within | runs 014, 017 |
-| static IR drop per tile instance at 1.25 times | 3 % per rail | worst 2.725 % (u_tile0, VSS: 15.05 mV of the top and 4.02 mV of the tile's own), with an estimated activity of the top's own cells; IR maps in `doc/images/ir/` | `scripts/ir_drop` on the routed top, run 016 |
-| SLVT share | at most 32 % of cells | 10.3 % (tile 12.1 %, top 0 %) | `scripts/size_report.tcl` on the tile of run 014 and the globally routed top of run 015 |
+| static IR drop per tile instance at 1.25 times | 3 % per rail | worst 2.725 % (u_tile0, VSS: 15.05 mV of the top and 4.02 mV of the tile's own), with an estimated activity of the top's own cells; IR maps in `doc/images/ir/` | `scripts/ir_drop` on the routed top of run 016; in run 017 the script stopped on its activity coverage |
+| SLVT share | at most 32 % of cells | 10.5 % (tile 12.1 %, top 0 %) | `make size-report` on the final databases of run 017 |
 | tile utilization | 58 % at the floorplan | 57.99 % of the core | run 002 |
-| scan chains | at most 250 flops, balanced | tile 20 x 231-232 + 1 ring chain of 104; top 12 x 242-243 + 1 of 153 | `make size-report`; `scripts/scan_shift_sim` passes all 181 chains |
-| size | about 175,000 placed instances | 188,913 (8 x 19,942 tile + 29,377 top, taps included, fill aside) | `scripts/size_report.tcl`, same databases |
+| scan chains | at most 250 flops, balanced | tile 20 x 231-232 + 1 ring chain of 104; top 12 x 242-243 + 1 of 153 | `make size-report`, run 017; `scripts/scan_shift_sim` passes all 181 chains |
+| size | about 175,000 placed instances | 186,255 (8 x 19,942 tile + 26,719 top, taps included, fill aside) | same |
 | coverage | 90 % of lines and branches | tile 99.0 / 98.3 %, top 99.5 / 99.3 % | runs 014 and the top's function run |
 | mutants | 85 % of 30, 70 % of 20 control | 28 of 30, 19 of 20 at both levels | same |
 
