@@ -54,6 +54,9 @@ if {$level eq "tile"} {
 proc timing_setup {level} {
   if {$level eq "tile"} {
     source $::env(FLOW_SCRIPTS)/corner_setup.tcl
+    if {$::env(CLOCK_TREE_BUILT)} {
+      read_constraints
+    }
   } else {
     set dir [file normalize flow/top]
     source $dir/corners.tcl

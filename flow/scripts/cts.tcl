@@ -12,11 +12,9 @@ estimate_parasitics -placement
 detailed_placement
 
 # The port budgets now count from the mean register arrival of the tree, so the
-# SDC is read again before any repair.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-unset_case_analysis [get_ports scan_en]
+# SDC is read again before any repair, on the placed tree's parasitics.
 estimate_parasitics -placement
+read_constraints
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

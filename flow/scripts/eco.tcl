@@ -32,6 +32,7 @@ foreach net [$block getNets] {
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+read_constraints
 set ::env(STAGE_NAME) 6_1_eco_before
 source $::env(FLOW_SCRIPTS)/report_corners.tcl
 

@@ -9,6 +9,7 @@ write_spef $::env(SPEF_OUTPUT)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF_OUTPUT)
 }
+read_constraints
 
 source $::env(FLOW_SCRIPTS)/report_corners.tcl
 write_verilog $::env(NETLIST_OUTPUT)

@@ -11,6 +11,7 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 }
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_constraints
 set ::env(STAGE_NAME) 5_1_global_route
 source $::env(FLOW_SCRIPTS)/report_corners.tcl
 
@@ -41,14 +42,19 @@ estimate_parasitics -global_routing
 # the tile, 540 ps of slew), and the detailed router follows their guides. The
 # guides therefore come from a fresh global route of the repaired placement.
 # The few slews that it still shows are repaired and routed incrementally,
-# since a fresh route after that repair ended with overflow.
+# since a fresh route after that repair ended with overflow. One such round left
+# the new nets of two repair buffers sent round the tile, and 17 pins over the
+# slew limit after detailed routing (run 031), so the round is run three times;
+# a round with nothing to repair leaves the routes as they are.
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_4_congestion.rpt
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_5_congestion.rpt
-estimate_parasitics -global_routing
+foreach round {5 6 7} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_${round}_congestion.rpt
+  estimate_parasitics -global_routing
+}
 set ::env(STAGE_NAME) 5_2_repair
 source $::env(FLOW_SCRIPTS)/report_corners.tcl
 

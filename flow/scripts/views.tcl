@@ -12,8 +12,8 @@ foreach vt {LVT RVT SLVT} {
 }
 
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
 read_spef $::env(SPEF)
+read_sdc $::env(VIEW_SDC)
 
 write_timing_model -library_name tsu_tile_$::env(VIEW_CORNER) -cell_name tsu_tile \
   $::env(VIEWS)/tsu_tile_$::env(VIEW_CORNER).lib

@@ -11,13 +11,15 @@ foreach vt $::env(TOP_VT) {
 set tile_lib [file join $::env(TILE_VIEWS) tsu_tile_$::env(CORNER).lib]
 read_liberty $tile_lib
 source [file join [file dirname [info script]] wire_rc.tcl]
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
 if {[info exists ::env(TOP_SPEF)]} {
   read_spef $::env(TOP_SPEF)
 } else {
   estimate_parasitics -placement
 }
+# The SDC picks the register nearest the mean clock arrival from the parasitics
+# loaded when it is read, so it comes after them.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
 
 # tile insertion delay of this corner, from the tile's own view
 set channel [open [file rootname $tile_lib].insertion]

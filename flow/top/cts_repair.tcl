@@ -1,6 +1,9 @@
 read_db $::env(TOP_IN)
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] timing.tcl]
+# The SDC picks the register nearest the mean clock arrival from the parasitics
+# loaded when it is read, so the tree's are estimated first.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_dont_use $::env(TOP_DONT_USE)

@@ -1,9 +1,6 @@
 read_db $::env(TOP_IN)
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] timing.tcl]
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-unset_case_analysis [get_ports scan_en]
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal M2-$::env(TOP_MAX_ROUTING_LAYER) -clock $::env(TOP_CLOCK_LAYERS)
 set block [ord::get_db_block]
@@ -39,13 +36,18 @@ proc extract {spef} {
 # routed parasitics
 define_process_corner -ext_model_index 0 X
 extract $::env(TOP_REPORTS)/6_2_eco_before.spef
+# The SDC picks the register nearest the mean clock arrival from the parasitics
+# loaded when it is read, so it comes after them.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+unset_case_analysis [get_ports scan_en]
 report_corner_timing 6_2_eco_before
 report_check_types -max_slew -max_capacitance -violators
 
 # The port budgets count from the register nearest the mean clock arrival. With
 # both corners in one session that register is chosen for both, while sign-off
-# chooses one at each corner, so port paths here read up to 14 ps more hold
-# slack at FF than sign-off does. Port hold is judged against sign-off's choice.
+# chooses one at each corner, so port paths here may read more hold slack at FF
+# than sign-off does. Port hold is judged against sign-off's choice.
 proc reference_offsets {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
   set chosen ""

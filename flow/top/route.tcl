@@ -1,9 +1,6 @@
 read_db $::env(TOP_IN)
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] timing.tcl]
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-unset_case_analysis [get_ports scan_en]
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal M2-$::env(TOP_MAX_ROUTING_LAYER) -clock $::env(TOP_CLOCK_LAYERS)
 
@@ -13,6 +10,12 @@ foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENTS) {
 }
 global_route -congestion_iterations 50 -congestion_report_file $::env(TOP_REPORTS)/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# The SDC picks the register nearest the mean clock arrival from the parasitics
+# loaded when it is read, so it comes after the global route's.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+unset_case_analysis [get_ports scan_en]
 report_corner_timing 5_1_global_route
 
 # the balance of the taps as the global routes read it

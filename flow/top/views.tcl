@@ -13,8 +13,8 @@ foreach vt $::env(TOP_VT) {
 read_liberty $::env(TILE_VIEWS)/tsu_tile_$::env(VIEW_CORNER).lib
 
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
 read_spef $::env(TOP_SPEF)
+read_sdc $::env(VIEW_SDC)
 
 write_timing_model -library_name tsu_top_$::env(VIEW_CORNER) -cell_name tsu_top \
   $::env(VIEWS)/tsu_top_$::env(VIEW_CORNER).lib
