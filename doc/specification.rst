@@ -161,9 +161,10 @@ Write distribution (``tsu_write_dist``)
     two tiles. Stage ``j`` loads at ``c + j`` for a command loaded into the
     command register at edge ``c``. Tiles 7 and 6 take their ``wr_*`` from
     stage 1, tiles 5 and 4 from stage 2, tiles 3 and 2 from stage 3 and tiles
-    1 and 0 from stage 4. The common fields (162 bits) are clock-gated on the
-    valid bits of the tiles still served, and each stage carries only the
-    valid bits of the tiles at or west of it.
+    1 and 0 from stage 4. Of the 162 common bits, all but the clear are
+    clock-gated on the valid bits of the tiles still served, and the clear
+    loads every cycle. Each stage carries only the valid bits of the tiles at
+    or west of it.
 
 Resolver (``tsu_resolver``)
     R1 and R2. Between them it drops each slot that is pending with the open
@@ -402,16 +403,20 @@ on the stage memory keeping its contents through the reset.
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each reset synchronizer takes the released port on the first or second edge
-of its clock, and the flops behind it leave reset one edge later. Counted
-from the first clk edge after ``rst_n`` is released, a lookup offered at the
-fourth edge or later is taken. ``upd_ready`` rises at the third or fourth
-edge, so the first message is taken at the fourth or fifth. A ring node learns of
-the release through a synchronizer into ring_clk, so a ring access is
-refused with the error bit until the release has crossed, three ring cycles
-at most. After a ring reset ends a ring node takes no request for
-seven ring cycles and refuses one in that time with the error bit, which
-gives the clk-side guard time to open.
+Edges are counted from the first edge of the reset's own clock at which the
+released port is sampled high (edge 1). The first stage of each reset
+synchronizer takes the port at edge 1, or at edge 2 if it resolves late. The
+synchronized reset rises one edge later, and the flops behind it leave reset
+at the edge after that, so a lookup is first taken at edge 3, or at edge 4
+with a late synchronizer. ``upd_ready`` rises after edge 3 or 4, so the first
+message is taken at edge 4 or 5. A ring node learns of the release through a
+synchronizer into ring_clk, so it refuses a request with the error bit until
+the release has crossed, and takes one that reaches it at its third ring edge
+after the synchronized core reset rises, or its fourth. After a ring reset
+ends a ring node takes no request for seven ring cycles (ring edges 3 to 9,
+or 4 to 10) and refuses one in that time with the error bit, which gives the
+clk-side guard time to open. :doc:`interface` gives the first edge of each
+port.
 
 Floorplan
 ---------
@@ -638,12 +643,12 @@ Update queue (178 bits of each of 8 messages)   1,424
 Sequencer state, group lists, command register  477
 Write distribution stages 1 to 4                668
 Resolver (R1 and R2)                            226
-Top registers and counters                      72
+Top registers and counters                      73
 Ring node, clk side, and reset synchronizer     42
-Total                                           2,909
+Total                                           2,910
 =============================================== =======
 
-They need 12 chains of 242 or 243 flops, 91 flops short of the 250 limit in
+They need 12 chains of 242 or 243 flops, 90 flops short of the 250 limit in
 all. The top's 153 ring_clk flops fit one chain.
 
 ======== =========== ================ ============

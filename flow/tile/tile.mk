@@ -50,6 +50,7 @@ TILE_CTS_CLUSTER_DIAMETER := 40
 TILE_SETUP_MARGIN := 20
 TILE_HOLD_MARGIN := 10
 TILE_HOLD_BUFFER_PERCENT := 50
+TILE_HOLD_CELL := BUFx2_ASAP7_75t_R
 
 # routing
 TILE_LAYER_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2
@@ -174,13 +175,13 @@ $(TILE_CTS_ODB): $(TILE_BUILD)/4_cts.inputs
 $(TILE_BUILD)/5_1_grt.inputs: flow/scripts/route.tcl flow/scripts/corner_setup.tcl flow/scripts/wire_rc.tcl flow/scripts/report_corners.tcl \
 		constraints/tsu_tile.func.sdc constraints/tsu_tile.common.sdc $(TILE_CTS_ODB) FORCE
 	$(call tile_inputs,$(TILE_LAYER_ADJUSTMENTS) $(TILE_FILL_CELLS) $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN) \
-		$(TILE_HOLD_BUFFER_PERCENT) $(TILE_SLEW_MARGIN) $(TILE_CAP_MARGIN))
+		$(TILE_HOLD_BUFFER_PERCENT) $(TILE_HOLD_CELL) $(TILE_SLEW_MARGIN) $(TILE_CAP_MARGIN))
 
 $(TILE_GRT_ODB): $(TILE_BUILD)/5_1_grt.inputs
 	$(TILE_ENV) STAGE_INPUT=$(TILE_CTS_ODB) STAGE_OUTPUT=$@ CLOCK_TREE_BUILT=1 \
 		LAYER_ADJUSTMENTS='$(TILE_LAYER_ADJUSTMENTS)' FILL_CELLS='$(TILE_FILL_CELLS)' \
 		SETUP_MARGIN=$(TILE_SETUP_MARGIN) HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
-		HOLD_BUFFER_PERCENT=$(TILE_HOLD_BUFFER_PERCENT) \
+		HOLD_BUFFER_PERCENT=$(TILE_HOLD_BUFFER_PERCENT) HOLD_CELL=$(TILE_HOLD_CELL) \
 		$(TILE_OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(TILE_BUILD)/logs/5_1_grt.log
 
 # detailed route, which must end without a violation
