@@ -15,7 +15,7 @@ include flow/tile/tile.mk
 -include flow/ir.mk
 
 .PHONY: help model formal ci ci-function-tile ci-function-top ci-early-tile ci-early-top ci-placed-tile tile top signoff \
-	signoff-tile signoff-top
+	signoff-tile signoff-top handoff
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -24,6 +24,7 @@ help:
 	@echo "make tile      tile to GDS and its hand-off views"
 	@echo "make top       top to GDS"
 	@echo "make signoff   both levels to GDS, the sign-off runs and the own checks"
+	@echo "make handoff   the hand-off set of both levels, after make signoff"
 
 model:
 	bash model/run_models.sh
@@ -67,3 +68,16 @@ signoff-top: top-final
 
 signoff:
 	bash scripts/signoff_all.sh
+
+# The hand-off set of both levels: views, layouts, netlists, parasitics, constraints,
+# the routed databases and the IR maps at 1.25 times the virus power. The IR maps
+# read the activity of the sign-off runs, so make signoff comes first.
+HANDOFF := $(BUILD)/handoff
+
+handoff: tile-handoff top-handoff ir-tiles
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/tsu_tile $(HANDOFF)/tsu_top $(HANDOFF)/ir
+	cp $(TILE_HANDOFF)/tsu_tile* $(TILE_FINAL_ODB) $(HANDOFF)/tsu_tile/
+	cp $(TOP_HANDOFF)/tsu_top* $(TOP_FINAL_ODB) $(HANDOFF)/tsu_top/
+	cp $(BUILD)/ir_tiles/*.png $(BUILD)/ir_tiles/ir_tiles.rpt $(HANDOFF)/ir/
+	ls -l $(HANDOFF)/*

@@ -305,3 +305,25 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
      - 0
      - 3,409.8 um2 of cells
      - SIGNOFF FAIL on slack and 17 slews; every port buffered; see the record
+   * - 033
+     - both
+     - 7b8dee2
+     - the SDC read before and after the parasitics, on the routed tile of run 031 and top of run 017
+     - tile -20.3 before, -40.0 after (sign-off -38.6)
+     - n/a
+     - top -12.0 before, -24.1 after (sign-off -24.9)
+     - n/a
+     - n/a
+     - n/a
+     - the flow picked the port budgets' reference register before any parasitics; see the record
+   * - 034
+     - tsu_tile
+     - 0154860
+     - make tile-handoff from the clock tree, stopped at the start of detailed routing
+     - -22.6 (global route)
+     - -29.6
+     - -14.4 (FF)
+     - 0
+     - n/a
+     - n/a
+     - the last round of design repair and its legalization cost 27 ps of setup and 13 ps of hold on the key-chain and scan inputs; see run 036

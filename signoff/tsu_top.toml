@@ -86,14 +86,15 @@ workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
+# the tile's build folder, which holds its layout and views
 [vars]
-tile_views = "build/flow_tile/views"
+tile = "build/flow_tile"
 
 [[macro]]
 name = "tsu_tile"
-lef = "$tile_views/tsu_tile.lef"
-gds = "build/flow_tile/6_final.gds"
-lib = { slow = "$tile_views/tsu_tile_ss.lib", typical = "$tile_views/tsu_tile_tt.lib", fast = "$tile_views/tsu_tile_ff.lib" }
+lef = "$tile/views/tsu_tile.lef"
+gds = "$tile/6_final.gds"
+lib = { slow = "$tile/views/tsu_tile_ss.lib", typical = "$tile/views/tsu_tile_tt.lib", fast = "$tile/views/tsu_tile_ff.lib" }
 
 [[crossing]]
 scheme = "other"

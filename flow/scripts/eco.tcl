@@ -188,6 +188,9 @@ puts "6_1_eco: [llength $changed] cells changed, [dict size $rerouted] nets rero
  [expr {[dict size $rerouted] - $pin_nets}] of them for the metal over changed cells"
 
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_1_eco_congestion.rpt
+if {[dict size $rerouted] == 0} {
+  puts "6_1_eco: nothing to route"
+}
 
 # guide reach beyond the pins
 set reach_limit [expr {2 * [$block getDbUnitsPerMicron]}]
@@ -233,9 +236,10 @@ foreach net [$block getNets] {
   }
 }
 puts "6_1_eco: [dict size $rules] clock nets routed without their non-default rule"
-write_db [file rootname $::env(STAGE_OUTPUT)]_edits.odb
 
-detailed_route -output_drc $::env(REPORT_DIR)/6_1_eco_drc.rpt -drc_report_iter_step 1 -verbose 1
+if {[dict size $rerouted] > 0} {
+  detailed_route -output_drc $::env(REPORT_DIR)/6_1_eco_drc.rpt -drc_report_iter_step 1 -verbose 1
+}
 dict for {name item} $rules {
   lassign $item net rule
   $net setNonDefaultRule $rule

@@ -10,7 +10,7 @@ TILE_PLACED_ODB := $(TILE_BUILD)/3_3_detail_place.odb
 TILE_CHAIN_MAP := $(TILE_BUILD)/scan_chains.txt
 TILE_CTS_ODB := $(TILE_BUILD)/4_cts.odb
 TILE_GRT_ODB := $(TILE_BUILD)/5_1_grt.odb
-TILE_ECO_ODB := $(TILE_BUILD)/6_1_eco.odb
+TILE_ROUTE_ODB := $(TILE_BUILD)/5_2_route.odb
 TILE_FINAL_ODB := $(TILE_BUILD)/6_final.odb
 TILE_FINAL_DEF := $(TILE_BUILD)/6_final.def
 TILE_GDS := $(TILE_BUILD)/6_final.gds
@@ -59,6 +59,13 @@ TILE_FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 D
 # After routing only plain fill goes back, since a decap cell under a routed wire
 # breaks its spacing.
 TILE_ECO_FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER,$(cell)_ASAP7_75t_$(vt)))
+# The post-route stage repairs only what sign-off would fail. Its margins cover
+# the difference between the flow's extraction and sign-off's (1.4 ps of setup,
+# none of hold, on the routed tile of run 031).
+TILE_ECO_SETUP_MARGIN := 5
+TILE_ECO_HOLD_MARGIN := 2
+TILE_ECO_SLEW_MARGIN := 5
+TILE_ECO_CAP_MARGIN := 0
 
 # layout and views
 TILE_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -93,7 +100,8 @@ tile-floorplan: $(TILE_FLOORPLAN_ODB)
 tile-gpl: $(TILE_GPL_ODB)
 tile-place: $(TILE_PLACED_ODB)
 tile-cts: $(TILE_CTS_ODB)
-tile-route: $(TILE_FINAL_ODB)
+tile-route: $(TILE_ROUTE_ODB)
+tile-eco: $(TILE_FINAL_ODB)
 tile-final: $(TILE_GDS) $(TILE_BUILD)/6_final.spef
 tile-views: $(TILE_VIEWS)/tsu_tile.lef
 tile-handoff: $(TILE_HANDOFF)/handoff.done
@@ -185,24 +193,31 @@ $(TILE_GRT_ODB): $(TILE_BUILD)/5_1_grt.inputs
 		$(TILE_OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(TILE_BUILD)/logs/5_1_grt.log
 
 # detailed route, which must end without a violation
-$(TILE_BUILD)/6_final.inputs: flow/scripts/detail_route.tcl $(TILE_GRT_ODB) FORCE
+$(TILE_BUILD)/5_2_route.inputs: flow/scripts/detail_route.tcl $(TILE_GRT_ODB) FORCE
 	$(call tile_inputs)
 
-$(TILE_FINAL_ODB) $(TILE_FINAL_DEF) &: $(TILE_BUILD)/6_final.inputs
-	$(TILE_ENV) STAGE_INPUT=$(TILE_GRT_ODB) STAGE_OUTPUT=$(TILE_FINAL_ODB) \
+$(TILE_ROUTE_ODB): $(TILE_BUILD)/5_2_route.inputs
+	$(TILE_ENV) STAGE_INPUT=$(TILE_GRT_ODB) STAGE_OUTPUT=$(TILE_ROUTE_ODB) \
 		$(TILE_OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(TILE_BUILD)/logs/5_2_route.log
 	grep -q 'Number of violations = 0\.$$' $(TILE_BUILD)/logs/5_2_route.log
 
-# Port buffers and slew repair on the routed tile, then an incremental route.
-# It is not part of the flow: its detailed route did not converge (runs 013
-# and 018).
-tile-eco: $(TILE_FINAL_ODB)
-	$(TILE_ENV) STAGE_INPUT=$(TILE_FINAL_ODB) STAGE_OUTPUT=$(TILE_ECO_ODB) CLOCK_TREE_BUILT=1 \
+# Post-route repair of what the routed wires leave over, with an incremental
+# route of the nets that it touches. A tile with nothing to repair keeps its
+# routes as they are.
+$(TILE_BUILD)/6_final.inputs: flow/scripts/eco.tcl flow/scripts/corner_setup.tcl flow/scripts/wire_rc.tcl \
+		flow/scripts/report_corners.tcl flow/scripts/port_buffers.tcl \
+		constraints/tsu_tile.func.sdc constraints/tsu_tile.common.sdc $(TILE_ROUTE_ODB) FORCE
+	$(call tile_inputs,$(TILE_ECO_FILL_CELLS) $(TILE_ECO_SETUP_MARGIN) $(TILE_ECO_HOLD_MARGIN) \
+		$(TILE_ECO_SLEW_MARGIN) $(TILE_ECO_CAP_MARGIN) $(TILE_HOLD_BUFFER_PERCENT) $(TILE_PORT_BUFFER))
+
+$(TILE_FINAL_ODB) $(TILE_FINAL_DEF) &: $(TILE_BUILD)/6_final.inputs
+	$(TILE_ENV) STAGE_INPUT=$(TILE_ROUTE_ODB) STAGE_OUTPUT=$(TILE_FINAL_ODB) CLOCK_TREE_BUILT=1 \
 		FILL_CELLS='$(TILE_ECO_FILL_CELLS)' \
-		SETUP_MARGIN=$(TILE_SETUP_MARGIN) HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
+		SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) \
+		SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN) CAP_MARGIN=$(TILE_ECO_CAP_MARGIN) \
 		HOLD_BUFFER_PERCENT=$(TILE_HOLD_BUFFER_PERCENT) \
 		$(TILE_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(TILE_BUILD)/logs/6_1_eco.log
-	grep -q 'Number of violations = 0\.$$' $(TILE_BUILD)/logs/6_1_eco.log
+	grep -q 'Number of violations = 0\.$$\|6_1_eco: nothing to route' $(TILE_BUILD)/logs/6_1_eco.log
 
 # extraction, routed timing and the netlist
 $(TILE_BUILD)/6_final.spef $(TILE_BUILD)/6_final.v &: $(TILE_FINAL_ODB) flow/scripts/final.tcl
