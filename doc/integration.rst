@@ -34,6 +34,32 @@ every arc and make the view's hold times optimistic at the level above. The tile
 M1 to M6 over the whole tile, so the top crosses a tile on M7 only.
 ``make tile-handoff`` collects the tile's views.
 
+Outline and layers
+------------------
+
+The top is an L of 829.44 um by 135.27 um. The arm holds the eight tiles in a
+row along the south edge, and the leg at the east end rises to the full
+height. The crook, the rectangle above the arm and west of the leg, carries an
+obstruction on every routing layer and has no rows. The abstract of the top
+(``tsu_top.lef``) blocks every layer from M1 to M9 over the rest of the L.
+
+=========== ===================================================================
+Layers      Use
+=========== ===================================================================
+M1, M2      Cell pins and rails, local routing
+M3 to M6    Signal routing. The tiles use M1 to M6 only, and the top crosses a
+            tile on M7.
+M7          Signal routing over the tiles, clock trunks (M6 and M7), power
+            straps joining M6 to M8
+M8          Power mesh, 2.0 um straps at a 6.0 um pitch
+M9          Power straps under the bumps, with the two power pins
+Pad         Not used
+=========== ===================================================================
+
+Signal pins lie on M3 and M5 under each tile (the memory ports) and on M4 and
+M6 along the west edge of the arm and the east edge of the leg. ``clk``
+enters on M5 at the north edge of the leg. No pin faces the crook.
+
 Ports and budgets of the top
 ----------------------------
 
@@ -71,8 +97,16 @@ and are synchronized inside each level on their own clock, at assertion as
 well as release, so each clock must run for at least three of its cycles
 while its reset is asserted.
 
-Scan
-----
+Modes and scan
+--------------
+
+In functional operation ``scan_en`` must be 0, because it also opens every
+clock gate. This is the only case value of mode func. In mode shift
+``scan_en`` is 1, both clocks run at 100 MHz, and a chain shifts one flop a
+cycle of its own clock. The chains invert, so a pattern is loaded inverted or
+checked against its inverse at ``scan_out``. There is no capture mode of its
+own. A capture cycle is a functional cycle with ``scan_en`` at 0, and only the
+shift of every chain is simulated (``scripts/scan_shift_sim``).
 
 There are 181 chains, 363 scan ports with ``scan_en``, and at most 250 flops
 in a chain. ASAP7's scan flop has only an inverted output, so every chain

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow_top/1_synth.v"
-odb = "build/flow_top/6_final.odb"
-gds = "build/flow_top/6_final.gds"
+synth = "$top/1_synth.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -86,8 +86,9 @@ workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# the tile's build folder, which holds its layout and views
+# the build folders of the top and of the tile, which hold their layouts and views
 [vars]
+top = "build/flow_top"
 tile = "build/flow_tile"
 
 [[macro]]

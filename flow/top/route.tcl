@@ -40,9 +40,25 @@ estimate_parasitics -global_routing
 
 # The incremental routes send some nets far round, and the detailed router
 # follows their guides, so the guides come from a fresh global route of the
-# repaired placement.
+# repaired placement. That route in turn sent a few nets round (setup -37.9 ps
+# before the repairs and -68.3 ps after them, on an AOI21x1 with a 23 fF wire,
+# run 035), so what it shows is repaired in three rounds with incremental
+# routes, as on the tile.
 global_route -congestion_iterations 50 -congestion_report_file $::env(TOP_REPORTS)/5_3_congestion.rpt
 estimate_parasitics -global_routing
+foreach round {4 5 6} {
+  repair_design -slew_margin $::env(TOP_SLEW_MARGIN)
+  repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -setup_margin $::env(TOP_SETUP_MARGIN) \
+    -max_buffer_percent 20
+  global_route -start_incremental
+  join_regions
+  detailed_placement -max_displacement {200 100}
+  global_route -end_incremental -congestion_report_file $::env(TOP_REPORTS)/5_${round}_congestion.rpt
+  estimate_parasitics -global_routing
+  puts [format "5_%d: setup %.1f ps, hold %.1f ps" $round \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
 report_corner_timing 5_2_repair
 
 # Fill goes in before detailed routing, because decap cells placed after it can
