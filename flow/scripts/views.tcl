@@ -18,6 +18,19 @@ read_sdc $::env(VIEW_SDC)
 write_timing_model -library_name tsu_tile_$::env(VIEW_CORNER) -cell_name tsu_tile \
   $::env(VIEWS)/tsu_tile_$::env(VIEW_CORNER).lib
 
+# The model gives the inputs no slew limit, so the top neither repairs nor checks
+# the slew at a tile pin, and a 61 fF scan wire reached one at 954 ps (run 035).
+# Every input meets a cell of the kit, whose pins take at most 320 ps.
+set view [open $::env(VIEWS)/tsu_tile_$::env(VIEW_CORNER).lib]
+set text [read $view]
+close $view
+if {![regsub -all {(\n( *)direction : input;)} $text "\\1\n\\2max_transition : 320;" limited]} {
+  error "no input pin in the view"
+}
+set view [open $::env(VIEWS)/tsu_tile_$::env(VIEW_CORNER).lib w]
+puts -nonewline $view $limited
+close $view
+
 # mean register clock arrival behind each clock pin, which the top's tree balances
 set channel [open $::env(VIEWS)/tsu_tile_$::env(VIEW_CORNER).insertion w]
 foreach clock {clk ring_clk} {
