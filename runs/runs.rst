@@ -327,3 +327,25 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
      - n/a
      - n/a
      - the last round of design repair and its legalization cost 27 ps of setup and 13 ps of hold on the key-chain and scan inputs; see run 036
+   * - 035
+     - tsu_top
+     - 0154860
+     - make top-route from global placement on the tile views of run 031, clock report, flat timing, sign-off without the function and DRC groups
+     - -38.6 (sign-off)
+     - n/a
+     - -4.7 (sign-off, FF)
+     - 0
+     - 0
+     - n/a
+     - first routed top with node taps, the new grid and the SDC read after the parasitics; clock report within its limits; see the record
+   * - 036
+     - tsu_tile
+     - 60b16f5
+     - make tile-handoff from the clock tree, post-route stage in the flow, whole sign-off run (recorded)
+     - +7.4 (sign-off)
+     - 0
+     - +2.4 (sign-off)
+     - 0
+     - 0
+     - 3,379.1 um2 of cells
+     - SIGNOFF PASS; see the record
