@@ -3,7 +3,11 @@ Tile with repair rounds and the post-route stage in the flow
 
 The tile was built by ``make tile-handoff`` from its placed database (the
 placement stages were unchanged since run 031), 8 threads, beside the top's
-run 035 on 6 and 7 threads. It is the first tile whose stages read their SDC
+run 035 on 6 and 7 threads. The stages up to the detailed route ran with the
+scripts of commit 03bca49, in which the detailed route still wrote the final
+database. When the post-route stage joined the flow (commit 22efc10), that
+database was renamed ``5_2_route.odb``, the new stage's name, and the flow
+went on from the post-route stage. It is the first tile whose stages read their SDC
 after their parasitics (run 033).
 
 Route stage

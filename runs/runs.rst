@@ -340,7 +340,7 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
      - first routed top with node taps, the new grid and the SDC read after the parasitics; clock report within its limits; see the record
    * - 036
      - tsu_tile
-     - 60b16f5
+     - 22efc10
      - make tile-handoff from the clock tree, post-route stage in the flow, whole sign-off run (recorded)
      - +7.4 (sign-off)
      - 0
