@@ -123,14 +123,16 @@ planned and have no record in ``runs/``.
        15 ps of the top registers' mean at every corner. The tile's port
        budgets carry the rest, so hold is repaired inside the tile.
      - Tile hold repair against the -15 ps input budgets after the clock
-       tree: run 003 (FF hold +7.9 ps at placement RC). On the routed top
-       of run 017, with the top's taps at the pair nodes, the clock report
-       puts the tile registers -25.2 to -7.2 ps (SS), -33.6 to -17.5 ps
-       (TT) and -37.0 to -22.5 ps (FF) from the top registers' mean, and
-       flat timing puts tiles 0 to 6 within 26.5 ps (SS) and 9.9 ps (FF) of
-       it and tile 7 74.8 ps (SS) and 44.5 ps (FF) after it, so the 15 ps
-       is missed (``signoff/pending``). Flat hold: -30.3 ps (FF func),
-       -21.4 ps (FF shift); the top's sign-off hold: -24.9 ps (FF).
+       tree: run 003 (FF hold +7.9 ps at placement RC). On the routed top of
+       run 035 (node taps on the tile tree, tile views of run 031), the clock
+       report puts the tile registers +2.0 to +12.5 ps (SS), -7.4 to +1.7 ps
+       (TT) and -10.3 to -1.8 ps (FF) from the top registers' mean, within
+       the 15 ps. Flat timing of the same top reads them at +14.9 to
+       +28.2 ps (SS) and -3.1 to +8.8 ps (FF), so the 15 ps is missed at SS
+       by flat timing, and the two disagree by 10 to 15 ps
+       (``signoff/pending``). The top's sign-off hold: -4.7 ps (FF, scan
+       inputs into the leg); flat hold: -5.0 ps (FF func), -4.8 ps (FF
+       shift).
    * - 11
      - A clock trunk tapped along the row cannot hold 20 ps between tile 0
        and tile 7 at every corner, because its wire delay does not scale
@@ -138,13 +140,11 @@ planned and have no record in ``runs/``.
      - minor
      - Equal-length binary tree from the middle of the row. 20 ps between
        adjacent tiles.
-     - Top clock report on the routed top at SS, TT and FF (run 017): at
-       most 9.2 ps between adjacent tiles. Flat timing: tiles 0 to 6 within
-       17.5 ps (SS) and 15.9 ps (FF) of their west neighbours, but tile 7
-       56.1 ps (SS) and 49.5 ps (FF) after tile 6, which the clock report
-       does not see, because it reads each tile at its leaf buffer's output
-       and the wire from the node of tiles 6 and 7 to tile 7's pin is left
-       out. Open (``signoff/pending``).
+     - Top clock report on the routed top of run 035 at SS, TT and FF: at
+       most 5.9 ps between adjacent tiles, with each tile read at its clock
+       pin plus the tile's own insertion delay from its view. Flat timing of
+       the same top: at most 9.2 ps (SS) and 8.8 ps (FF) between the
+       key-chain registers of adjacent tiles, tile 7 included. Met.
    * - 12
      - A replacement moves a key from tile 0 to tile 7, and a delete of the
        new copy follows at once. It lands in tile 7 while lookups that read

@@ -12,62 +12,55 @@ resolver and the register-ring entry.
 
 ![tsu_top routed](doc/images/tsu_top_routed.png)
 
-The routed top: the eight tile sites on the arm, the north strip with the
-write-distribution regions and the middle register of lkup_valid over tile 4,
-the leg at the east end, and the crook (obstructed) above the arm. Picture
-made by `scripts/layout_image.tcl` from `build/flow_top/6_final.odb` of run
-017 (commit ff15dfc).
+The routed top: the eight tiles on the arm under the M9 straps, the north strip
+with the write-distribution regions, the leg at the east end, and the crook
+(obstructed) above the arm. Picture made by `scripts/layout_image.tcl` from
+the routed top of run 035 (`build/top035/6_final.odb`, scripts of commit
+0154860, tile views of run 031).
 
 ## Status
 
-Not signed off. The RTL is frozen from commit 3ec5ef2 (see the specification's
-RTL freeze); its last change is in c7332ea. The last whole `make signoff` ran
-at commit fa99a92 (run 017), and the figures in the table come from it unless
-a row names a later run. Since then the flows of both levels have changed.
-The tile has been routed and signed off again with its changes (run 031);
-the top has not:
+Not signed off. The tile signs off; the top does not yet. The RTL is frozen
+from commit 3ec5ef2 (see the specification's RTL freeze); its last change is
+in c7332ea. No whole `make signoff` has run since commit fa99a92 (run 017).
+The figures in the table come from the runs that each row names:
 
-- Tile (runs 020, 024): every port that meets logic gets a buffer before
-  routing, `repair_design` runs with 30 % slew and 20 % capacitance margins at
-  every stage, the detailed router's guides come from a fresh global route,
-  and the read-data budget is 560 ps and -22 ps (constraints document). On
-  the global routes this flow reads setup +10.7 ps and hold -2.9 ps (FF) with
-  8 pins over the slew limit (run 024). The tile of this flow was routed
-  and signed off in run 031 (commit 9365954's scripts): SIGNOFF FAIL on setup
-  -38.6 ps (key-chain inputs, 16 endpoints) and 17 slews up to 0.440 ns, both
-  now rows in `signoff/pending`; every port is buffered, hold is met
-  (+1.7 ps), and DRC, LVS, IR (0.439 %), equivalence, gate-level simulation,
-  coverage and mutants pass. The top has not been rebuilt on this tile.
-- Top (runs 020, 022, 025): one node tap on each pair node of the tile tree,
-  tiles read at their clock pins, taps trimmed on a global route, wire values
-  fitted to extraction, and a denser M8 and M9 grid. On the placed top of run
-  017 the clock reads tap offsets of -10.5 to +14.4 ps on the global routes,
-  the clock report puts every tile within +6.9 to +10.1 ps of the top's mean
-  at SS and adjacent tiles within 1.4 ps (placement estimate), and the grid
-  rebuilt on the routed top of run 017 drops VSS 1.36 % and VDD 1.06 %
-  against 1.6 % (run 022). The top has not been routed with these changes.
-  Run 017's top gives SIGNOFF FAIL (setup -16.0 ps, hold -24.9 ps, 8 slews,
-  VSS 1.85 %, two clock items, no record).
-- A post-route repair stage exists at each level (`flow/scripts/eco.tcl`,
-  `flow/top/eco.tcl`); neither route converges yet (runs 018, 023 and 032), so
-  neither is in the flow. The top's port hold misses come from the flow's
-  reference register: with both corners in one session, the SDC's mean
-  arrival picks one register for both, and the flow then reads port hold up
-  to 13.9 ps better than sign-off does (run 023).
-- IR per tile instance passes at 1.25 times the virus power (run 021, worst
-  2.728 %), and every mutant of both levels is caught or proved equivalent
-  (runs 019 and 027). Every miss is a row in `signoff/pending`.
+- Tile: **SIGNOFF PASS** in run 036 (scripts of commit 22efc10, recorded in
+  `runs/signoff.csv`): setup +7.4 ps, hold +2.4 ps, no slew over the limit,
+  IR 0.43 %, DRC, LVS, equivalence, gate-level simulation, coverage and
+  mutants pass. Its flow reads each SDC after the parasitics, so that the
+  port budgets count from the right register (run 033), ends the route stage
+  with three rounds of slew, setup and hold repair, and repairs what the
+  routed wires leave over in a post-route stage (three hold buffers and an
+  incremental route of 16 nets in run 036).
+- Top: run 035 is the first routed top with node taps on the tile tree, the
+  denser M8 and M9 grid and the SDC read after the parasitics, built on the
+  tile views of run 031. Its clock report is within every limit (tiles +2.0
+  to +12.5 ps from the top's mean at SS, -10.3 to -1.8 ps at FF, adjacent
+  tiles within 5.9 ps), and sign-off without DRC and the function checks
+  passes clocks, IR (0.42 % and 0.39 %, the top's own cells), LVS and
+  routing, but misses setup by 38.6 ps (the update queue's read pointer, a
+  net sent round by the last global route), hold by 4.7 ps (scan inputs)
+  and 30 slews up to 0.397 ns. Flat timing of that top misses setup by
+  187.1 ps through a 954 ps slew at a tile's scan pin, which the tile's views
+  did not limit. The route stage now repairs after its last global route,
+  the tile views now limit every input to 320 ps, and run 037 rebuilds the
+  top on the tile of run 036; it has not finished.
+- Flat timing and the clock report disagree by 10 to 15 ps on the tiles'
+  arrival against the top's mean (run 035), which is not yet explained. The
+  top's post-route repair stage (`flow/top/eco.tcl`) is still out of the flow
+  (run 023). Every miss is a row in `signoff/pending`.
 
 | target | specification | measured | where |
 |---|---|---|---|
 | throughput | 1 lookup per cycle | 1.0 (bench_lookups_per_cycle) | bench `test=workload`, run 014 and the top's function run at 9de078e |
 | latency | at most 51 cycles | 50 (bench_latency_cycles) | same |
-| tile setup and hold, both modes, sign-off | met at SS, TT and FF | setup -38.6 ps (func, SS, 16 endpoints), hold +1.7 ps (FF) | run 031 |
-| top setup and hold, both modes, sign-off | met at SS, TT and FF | setup -16.0 ps (func, SS), hold -24.9 ps (FF) | run 017 |
-| flat timing across the hierarchy | met at SS and FF | setup -50.9 ps (SS func), hold -30.3 ps (FF func), -21.4 ps (FF shift), -8.6 ps (SS shift) | `make flat-timing`, run 017 |
-| tile registers against the top's mean | within 15 ps at every corner | clock report -25.2 to -7.2 ps (SS), -33.6 ps (TT), -37.0 ps (FF); flat tiles 0 to 6 within 26.5 ps (SS) and 9.9 ps (FF), tile 7 74.8 ps (SS) | `make top-clocks`, `make flat-timing`, run 017 |
-| adjacent tiles' key-chain registers | within 20 ps at every corner | 9.2 ps (clock report); flat 17.5 ps for tiles 0 to 6, 56.1 ps from tile 6 to tile 7 (SS) | run 017 |
-| static IR drop at the virus power | tile 0.8 %, top 1.6 % | tile 0.439 % (run 031); top VSS 1.85 %, VDD within (run 017); with the present grid on run 017's routed top, VSS 1.36 %, VDD 1.06 % | runs 017, 022, 031 |
+| tile setup and hold, both modes, sign-off | met at SS, TT and FF | setup +7.4 ps (SS), hold +2.4 ps (FF); SIGNOFF PASS | run 036 |
+| top setup and hold, both modes, sign-off | met at SS, TT and FF | setup -38.6 ps (SS, 7 endpoints), hold -4.7 ps (FF, 58 endpoints), on the tile views of run 031 | run 035 |
+| flat timing across the hierarchy | met at SS and FF | setup -187.1 ps (SS func, a 954 ps slew at a tile scan pin), -73.0 ps (SS shift), hold -5.0 ps (FF func), -4.8 ps (FF shift) | `scripts/flat_timing.tcl` on run 035 with the tile of run 031 |
+| tile registers against the top's mean | within 15 ps at every corner | clock report +2.0 to +12.5 ps (SS), -7.4 to +1.7 ps (TT), -10.3 to -1.8 ps (FF); flat timing +14.9 to +28.2 ps (SS), -3.1 to +8.8 ps (FF) | `make top-clocks` and flat timing, run 035 |
+| adjacent tiles' key-chain registers | within 20 ps at every corner | 5.9 ps (clock report); flat 9.2 ps (SS), 8.8 ps (FF) | run 035 |
+| static IR drop at the virus power | tile 0.8 %, top 1.6 % | tile 0.43 % (run 036); top VDD 0.42 %, VSS 0.39 % of the top's own cells (run 035) | runs 035, 036 |
 | static IR drop per tile instance at 1.25 times | 3 % per rail | worst 2.728 % (u_tile0, VSS: 15.08 mV of the top and 4.01 mV of the tile's own), with the workload's activity on every pin of both levels; IR maps in `doc/images/ir/` | `scripts/ir_drop` on the routed top of run 017 (run 021) |
 | SLVT share | at most 32 % of cells | 10.5 % (tile 12.1 %, top 0 %) | `make size-report` on the final databases of run 017 |
 | tile utilization | 58 % at the floorplan | 57.99 % of the core | run 002 |
@@ -97,6 +90,7 @@ needs Rumur (Debian package `rumur`) and is not part of CI.
 | `make ci` | the landing checks, run by `.ci/run`: lock, design, bench and coverage at both levels, mutants at the top, the tile through global placement with its floorplan, supply and macro checks, and the early sign-off run of both levels |
 | `make tile` | the tile from synthesis to GDS, views and hand-off set |
 | `make top` | the top from synthesis to GDS and its hand-off set, on the tile's views |
+| `make handoff` | after `make signoff`: the hand-off set of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), the routed databases and the IR maps at 1.25 times the virus power, in `build/handoff` |
 | `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks (`scripts/signoff_all.sh`), in four phases whose steps run side by side: the tile; the top flow beside the tile's sign-off run and the simulations; the top's sign-off run beside the clock report, flat timing and the top's scan simulation; IR per tile instance and the size report |
 | `make scan-sim-tile`, `make scan-sim-top` | scan shift simulation through every chain |
 | `make xcheck-tile`, `make xcheck-top` | four-state reset simulation of the control outputs |
