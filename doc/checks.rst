@@ -241,34 +241,36 @@ database.
 Results
 ~~~~~~~
 
-Run 021 read the routed top of run 017, the routed tile of run 014 and the
-activity files that both levels' sign-off runs wrote in run 017, and took
-493 s on 3 threads. Every pin of both levels carried the workload's activity
-(65,789 of the tile, 67,515 of the top's own cells). The tile drew 12.07 mW
-at 1.0 times and the top's own cells 10.36 mW, so the top's grid carried
-133.6 mW at 1.25 times. The tile's own worst drop was 3.57 mV on VDD and
-4.01 mV on VSS, and no cell of the routed top was open on a rail. Every row
-passed.
+The figures below come from the routed top of run 035 (with the grid of
+run 022), the routed tile of run 036 and the activity files that the tile's
+sign-off run of run 036 and the top's sign-off run of run 035 wrote, in
+844 s on 4 threads. Every pin of both levels carried the workload's activity
+(67,214 of the tile, 67,517 of the top's own cells). The tile drew 12.68 mW
+at 1.0 times and the top's own cells 10.20 mW. The tile's own worst drop was
+3.73 mV on VDD and 3.80 mV on VSS. Every row passed.
 
 ========= ======== ======== ======== ======== ======== ========
 Instance  VDD top  VDD sum  VDD sum  VSS top  VSS sum  VSS sum
           (mV)     (mV)     (%)      (mV)     (mV)     (%)
 ========= ======== ======== ======== ======== ======== ========
-u_tile0   7.08     10.65    1.521    15.08    19.10    2.728
-u_tile1   6.82     10.39    1.484    10.66    14.67    2.096
-u_tile2   7.50     11.07    1.581    12.62    16.63    2.376
-u_tile3   7.59     11.16    1.595    11.35    15.36    2.194
-u_tile4   10.63    14.20    2.029    11.85    15.86    2.265
-u_tile5   10.46    14.03    2.005    11.66    15.67    2.238
-u_tile6   12.13    15.70    2.243    9.38     13.39    1.913
-u_tile7   12.83    16.40    2.343    10.05    14.06    2.009
-tsu_top   n/a      12.80    1.829    n/a      15.10    2.157
+u_tile0   5.26     8.99     1.284    11.54    15.34    2.191
+u_tile1   5.48     9.21     1.316    7.82     11.62    1.659
+u_tile2   5.96     9.69     1.384    9.92     13.72    1.960
+u_tile3   4.96     8.69     1.242    8.31     12.11    1.730
+u_tile4   7.81     11.54    1.649    8.92     12.72    1.817
+u_tile5   6.90     10.63    1.518    8.79     12.59    1.798
+u_tile6   8.40     12.13    1.733    6.29     10.09    1.441
+u_tile7   9.03     12.76    1.823    8.01     11.81    1.687
+tsu_top   n/a      9.03     1.290    n/a      11.50    1.643
 ========= ======== ======== ======== ======== ======== ========
+
+Run 021 (the routed top of run 017, before the grid of run 022) gave a worst
+row of 2.728 % (u_tile0, VSS).
 
 The worst node of the top's grid on each rail is a tile's pin node (u_tile7 on
 VDD, u_tile0 on VSS). The tsu_top row gives the worst drop as PDNSim reports
 it, rounded to three digits. The maps below were written by
-``scripts/ir_drop`` in run 021 (PDNSim's IR heat map, saved by ``save_image``
+``scripts/ir_drop`` on the routed top of run 035 (PDNSim's IR heat map, saved by ``save_image``
 in the grid session under ``xvfb-run``) and are committed as generated. Each
 is drawn at 1.25 times the workload power on its own scale.
 

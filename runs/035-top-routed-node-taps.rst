@@ -116,6 +116,15 @@ read data into every tile misses setup by 29.8 to 53.1 ps in flat timing, as
 in run 017, and ``kin_*`` into ``u_tile0`` by 76.2 ps, where the tile of run
 031 had its own -38.6 ps.
 
+IR per tile instance
+--------------------
+
+``scripts/ir_drop`` on this top with the routed tile of run 036 and the
+activity of both sign-off runs, at 1.25 times the workload power, passed every
+row. The worst is u_tile0 on VSS, 11.54 mV of the top and 3.80 mV of the
+tile's own, 2.191 % against 3 % (run 021, on the grid of run 017: 2.728 %).
+The table and the maps are in the checks document.
+
 Not done
 --------
 

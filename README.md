@@ -61,7 +61,7 @@ The figures in the table come from the runs that each row names:
 | tile registers against the top's mean | within 15 ps at every corner | clock report +2.0 to +12.5 ps (SS), -7.4 to +1.7 ps (TT), -10.3 to -1.8 ps (FF); flat timing +14.9 to +28.2 ps (SS), -3.1 to +8.8 ps (FF) | `make top-clocks` and flat timing, run 035 |
 | adjacent tiles' key-chain registers | within 20 ps at every corner | 5.9 ps (clock report); flat 9.2 ps (SS), 8.8 ps (FF) | run 035 |
 | static IR drop at the virus power | tile 0.8 %, top 1.6 % | tile 0.43 % (run 036); top VDD 0.42 %, VSS 0.39 % of the top's own cells (run 035) | runs 035, 036 |
-| static IR drop per tile instance at 1.25 times | 3 % per rail | worst 2.728 % (u_tile0, VSS: 15.08 mV of the top and 4.01 mV of the tile's own), with the workload's activity on every pin of both levels; IR maps in `doc/images/ir/` | `scripts/ir_drop` on the routed top of run 017 (run 021) |
+| static IR drop per tile instance at 1.25 times | 3 % per rail | worst 2.191 % (u_tile0, VSS: 11.54 mV of the top and 3.80 mV of the tile's own), with the workload's activity on every pin of both levels; IR maps in `doc/images/ir/` | `scripts/ir_drop` on the routed top of run 035 with the tile of run 036 |
 | SLVT share | at most 32 % of cells | 10.5 % (tile 12.1 %, top 0 %) | `make size-report` on the final databases of run 017 |
 | tile utilization | 58 % at the floorplan | 57.99 % of the core | run 002 |
 | scan chains | at most 250 flops, balanced | tile 20 x 231-232 + 1 ring chain of 104; top 12 x 242-243 + 1 of 153 | `make size-report`, run 017; `scripts/scan_shift_sim` passes all 181 chains |
