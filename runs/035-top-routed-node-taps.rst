@@ -80,10 +80,13 @@ Item                   run 017                           run 035
 setup, SS              -16.0 ps (83 endpoints)           -38.6 ps (7 endpoints)
 hold, FF               -24.9 ps (827 endpoints)          -4.7 ps (58 endpoints)
 slews over 0.32 ns     8 at SS                           30 at SS, worst 0.397 ns
-clocks                 two items open                    pass
+clocks                 two items open                    not finished (1)
 IR, VDD and VSS        1.59 % and 1.85 %                 0.42 % and 0.39 %
 LVS, routing, grid     pass                              pass
 ====================== ================================= ===============================
+
+(1) The clock, constraint, exception and SDC checks of this run had not
+ended 90 minutes in, when this record was written.
 
 The worst setup path is the update queue's read pointer above. The hold
 misses are ``scan_in`` ports into the leg's first scan flops, which the flow

@@ -38,8 +38,8 @@ The figures in the table come from the runs that each row names:
   tile views of run 031. Its clock report is within every limit (tiles +2.0
   to +12.5 ps from the top's mean at SS, -10.3 to -1.8 ps at FF, adjacent
   tiles within 5.9 ps), and sign-off without DRC and the function checks
-  passes clocks, IR (0.42 % and 0.39 %, the top's own cells), LVS and
-  routing, but misses setup by 38.6 ps (the update queue's read pointer, a
+  passes IR (0.42 % and 0.39 %, the top's own cells), LVS, routing and
+  grid, but misses setup by 38.6 ps (the update queue's read pointer, a
   net sent round by the last global route), hold by 4.7 ps (scan inputs)
   and 30 slews up to 0.397 ns. Flat timing of that top misses setup by
   187.1 ps through a 954 ps slew at a tile's scan pin, which the tile's views
