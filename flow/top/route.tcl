@@ -27,16 +27,20 @@ foreach clock {clk ring_clk} {
   }
 }
 
-# repair against global-route parasitics, with a slew margin for the routed wires
-repair_design -slew_margin $::env(TOP_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -setup_margin $::env(TOP_SETUP_MARGIN) \
-  -max_buffer_percent 20
-global_route -start_incremental
-join_regions
-detailed_placement -max_displacement {200 100}
-global_route -end_incremental -congestion_report_file $::env(TOP_REPORTS)/5_2_congestion.rpt
-estimate_parasitics -global_routing
+# repair against global-route parasitics, with a slew margin for the routed
+# wires, and an incremental route of what changed
+proc repair_and_reroute {congestion_report} {
+  repair_design -slew_margin $::env(TOP_SLEW_MARGIN)
+  repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -setup_margin $::env(TOP_SETUP_MARGIN) \
+    -max_buffer_percent 20
+  global_route -start_incremental
+  join_regions
+  detailed_placement -max_displacement {200 100}
+  global_route -end_incremental -congestion_report_file $congestion_report
+  estimate_parasitics -global_routing
+}
+repair_and_reroute $::env(TOP_REPORTS)/5_2_congestion.rpt
 
 # The incremental routes send some nets far round, and the detailed router
 # follows their guides, so the guides come from a fresh global route of the
@@ -47,15 +51,7 @@ estimate_parasitics -global_routing
 global_route -congestion_iterations 50 -congestion_report_file $::env(TOP_REPORTS)/5_3_congestion.rpt
 estimate_parasitics -global_routing
 foreach round {4 5 6} {
-  repair_design -slew_margin $::env(TOP_SLEW_MARGIN)
-  repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -setup_margin $::env(TOP_SETUP_MARGIN) \
-    -max_buffer_percent 20
-  global_route -start_incremental
-  join_regions
-  detailed_placement -max_displacement {200 100}
-  global_route -end_incremental -congestion_report_file $::env(TOP_REPORTS)/5_${round}_congestion.rpt
-  estimate_parasitics -global_routing
+  repair_and_reroute $::env(TOP_REPORTS)/5_${round}_congestion.rpt
   puts [format "5_%d: setup %.1f ps, hold %.1f ps" $round \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
