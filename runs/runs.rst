@@ -349,3 +349,14 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
      - 0
      - 3,379.1 um2 of cells
      - SIGNOFF PASS; see the record
+   * - 037
+     - tsu_top
+     - 828f9df
+     - make top on the tile of run 036 (views with the 320 ps input limit); in detailed routing when this was written
+     - +10.6 (global route)
+     - 0
+     - +10.0 (FF, global route)
+     - n/a
+     - n/a
+     - n/a
+     - the three repair rounds after the fresh global route take setup from -27.6 to +10.6 ps and leave no slew over the limit on the global routes; not yet routed

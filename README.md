@@ -45,7 +45,8 @@ The figures in the table come from the runs that each row names:
   187.1 ps through a 954 ps slew at a tile's scan pin, which the tile's views
   did not limit. The route stage now repairs after its last global route,
   the tile views now limit every input to 320 ps, and run 037 rebuilds the
-  top on the tile of run 036; it has not finished.
+  top on the tile of run 036: on its global routes it reads setup +10.6 ps
+  and hold +10.0 ps with no slew over the limit; it has not been routed yet.
 - Flat timing and the clock report disagree by 10 to 15 ps on the tiles'
   arrival against the top's mean (run 035), which is not yet explained. The
   top's post-route repair stage (`flow/top/eco.tcl`) is still out of the flow
