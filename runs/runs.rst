@@ -351,7 +351,7 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
      - SIGNOFF PASS; see the record
    * - 037
      - tsu_top
-     - 828f9df
+     - e2972a8
      - make top on the tile of run 036 (views with the 320 ps input limit); in detailed routing when this was written
      - +10.6 (global route)
      - 0
