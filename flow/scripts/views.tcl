@@ -31,11 +31,20 @@ set view [open $::env(VIEWS)/tsu_tile_$::env(VIEW_CORNER).lib w]
 puts -nonewline $view $limited
 close $view
 
-# mean register clock arrival behind each clock pin, which the top's tree balances
+# Mean late register clock arrival behind each clock pin, at a set of slews at
+# the pin. The top reads it at the slew that its tree brings to each tile (60 ps
+# there adds 22 ps at SS to an ideal edge's insertion), so that its balance and
+# clock report see the tiles as flat timing does.
 set channel [open $::env(VIEWS)/tsu_tile_$::env(VIEW_CORNER).insertion w]
 foreach clock {clk ring_clk} {
-  set arrivals [lmap pin [all_registers -clock $clock -clock_pins] {get_property $pin arrival_max_rise}]
-  puts $channel [format "%s %.1f" $clock [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  set registers [all_registers -clock $clock -clock_pins]
+  set row [list $clock]
+  foreach slew {0 20 40 60 80 100 120} {
+    set_input_transition $slew [get_ports $clock]
+    set arrivals [lmap pin $registers {get_property $pin arrival_max_rise}]
+    lappend row $slew [format %.1f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  }
+  puts $channel $row
 }
 close $channel
 

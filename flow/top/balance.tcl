@@ -1,35 +1,23 @@
 # Each tap of the top (a buffer or a clock gate below the node tap of a pair of
 # tiles) must bring its registers as late as the tiles' own registers, which sit
-# the tile's insertion delay behind the tile pin, less a lead within the 15 ps
-# that the plan allows. The tile's view puts its registers at the pin's arrival
-# plus its shortest internal clock path, so the timer at the top sees them
-# earlier than they are, and the lead gives that back to the memory inputs. An
+# the tile's insertion delay behind the tile pin, at the slew there, less a lead.
+# From SS to FF the tiles' registers move about 19 ps earlier against the top's
+# (run 035), since the tiles' clock is mostly cells and the top's partly wire, so
+# a lead of 7 ps and a balance step of 5 ps at SS leave the tiles 7 to 12 ps after
+# the top's mean at SS and about as far before it at FF, within 15 ps at each. An
 # early tap gets delay buffers at its input, first one to measure a step and
 # then as many as the rest needs, rounded. If a tap is later than the tiles,
-# every pair of tiles is delayed alike first, by strong buffers, since the tile
-# pins are a heavy load.
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-proc insertion {corner clock} {
-  set channel [open [file rootname $::env(TILE_LIB_[string toupper $corner])].insertion]
-  set lines [split [read $channel] \n]
-  close $channel
-  foreach line $lines {
-    if {[lindex $line 0] eq $clock} {
-      return [lindex $line 1]
-    }
-  }
-  error "no insertion delay of $clock in the tile's $corner view"
-}
+# every tile is delayed alike first, by strong buffers, since the tile pins are
+# a heavy load.
+source [file join [file dirname [info script]] tile_clock.tcl]
 
 proc tile_arrival {clock} {
-  return [expr {[mean_arrival [get_pins u_tile*/$clock]] + [insertion slow $clock]}]
+  set pins [get_pins u_tile*/$clock]
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [tile_register_arrival $pin $::env(TILE_LIB_SLOW) $clock]}]
+  }
+  return [expr {$sum / [llength $pins]}]
 }
 
 # the node taps' nets, and on these each tap's input pin and its registers
@@ -127,8 +115,8 @@ proc balance_clock {clock} {
     puts [format "top cts: %s tap %s %d registers, %.1f ps early" $clock $input [llength [dict get $taps $input]] $difference]
   }
 
-  # tiles later than every tap, else a delay at each pair's tile pins, behind
-  # any delay that an earlier stage put there
+  # tiles later than every tap, else a delay at each tile's pin, behind any
+  # delay that an earlier stage put there
   set fronts [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -136,8 +124,7 @@ proc balance_clock {clock} {
     }
   }
   set count 1
-  set late [expr {-$::env(TOP_CTS_LEAD) - $::env(TOP_CTS_BALANCE)}]
-  for {set round 0} {$round < 6 && [min_difference $differences] < $late} {incr round} {
+  for {set round 0} {$round < 6 && [min_difference $differences] < -$::env(TOP_CTS_BALANCE)} {incr round} {
     set before [min_difference $differences]
     dict for {net pins} $fronts {
       dict set fronts $net [list [add_delay $clock $net $pins $count $::env(TOP_CTS_BUFFER)]]
@@ -147,7 +134,7 @@ proc balance_clock {clock} {
     if {$step < 1.0} {
       error "a delay buffer at the tiles of $clock moves their balance by [format %.1f $step] ps"
     }
-    set count [expr {max(1, int(floor(($late - [min_difference $differences]) / $step + 0.5)))}]
+    set count [expr {max(1, int(ceil(-[min_difference $differences] / $step)))}]
   }
 
   # then each tap on its own

@@ -21,29 +21,23 @@ if {[info exists ::env(TOP_SPEF)]} {
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
-# tile insertion delay of this corner, from the tile's own view
-set channel [open [file rootname $tile_lib].insertion]
-set insertion [dict create {*}[read $channel]]
-close $channel
-
-# Each tile's registers sit the tile's insertion delay behind its clock pin.
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
+# the tiles' registers through the view's insertion table
+source [file join [file dirname [info script]] tile_clock.tcl]
 
 set report [open $::env(REPORT) w]
 set failures 0
 foreach clock {clk ring_clk} {
-  set top [mean [lmap pin [all_registers -clock $clock -clock_pins] {
-    expr {[string match u_tile* [get_full_name $pin]] ? [continue] : [get_property $pin arrival_max_rise]}
+  set top [mean_arrival [lmap pin [all_registers -clock $clock -clock_pins] {
+    expr {[string match u_tile* [get_full_name $pin]] ? [continue] : $pin}
   }]]
   puts $report [format "%s %s: top registers' mean arrival %.1f ps" $::env(CORNER) $clock $top]
   set last ""
   foreach index {0 1 2 3 4 5 6 7} {
     set pin [get_pins u_tile$index/$clock]
-    set arrival [expr {[get_property $pin arrival_max_rise] + [dict get $insertion $clock]}]
-    set line [format "%s %s: u_tile%d registers %.1f ps, %+.1f ps from the top's mean" \
-      $::env(CORNER) $clock $index $arrival [expr {$arrival - $top}]]
+    set arrival [tile_register_arrival $pin $tile_lib $clock]
+    set line [format "%s %s: u_tile%d pin %.1f ps at %.1f ps slew, registers %.1f ps, %+.1f ps from the top's mean" \
+      $::env(CORNER) $clock $index [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise] \
+      $arrival [expr {$arrival - $top}]]
     if {$clock eq "clk" && abs($arrival - $top) > $::env(TOP_LIMIT)} {
       append line " FAIL"
       incr failures

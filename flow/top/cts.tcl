@@ -51,10 +51,14 @@ proc tree_path {net points prefix} {
 }
 
 # binary tree over tile pins sorted west to east, from a driver at x on the row;
-# the node of each pair of tiles is kept, since the top's own clocks hang on it
+# the node of each pair of tiles is kept, since the top's own clocks hang on it.
+# Each tile pin has a driver of its own on the row above it. Without one, the
+# node drove both tile pins, those nets routed as leaves on M3 to M5 by unequal
+# ways, and the tiles' arrivals spread over 10 ps at their pins (run 035); the
+# nets between buffers are routed on the clock layers.
 proc tree_level {net x y pins prefix} {
   if {[llength $pins] == 1} {
-    [lindex $pins 0 1] connect $net
+    [lindex $pins 0 1] connect [tree_cell ${prefix}_driver [lindex $pins 0 0] $y $net]
     return
   }
   if {[llength $pins] == 2} {

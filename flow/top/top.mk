@@ -31,6 +31,8 @@ TOP_CTS_REACH := 40
 TOP_CTS_ROWS := clk 2.0 ring_clk 4.5
 TOP_CTS_BALANCE := 5
 TOP_CTS_LEAD := 7
+TOP_CLOCK_TARGET := 12
+TOP_TRIM_SIZES := $(foreach size,2 3 4f 6f 8 10 12 16f 24,BUFx$(size)_ASAP7_75t_L)
 TOP_SETUP_MARGIN := 10
 TOP_HOLD_MARGIN := 10
 TOP_SLEW_MARGIN := 20
@@ -146,7 +148,7 @@ $(TOP_BUILD)/4_1_cts_tree.odb: $(TOP_BUILD)/cts_tree.stamp
 	  )
 
 # repair at both corners with the trees in place
-$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/4_1_cts_tree.odb flow/top/cts_repair.tcl flow/top/balance.tcl flow/top/corners.tcl flow/top/wire_rc.tcl flow/top/timing.tcl \
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/4_1_cts_tree.odb flow/top/cts_repair.tcl flow/top/balance.tcl flow/top/tile_clock.tcl flow/top/corners.tcl flow/top/wire_rc.tcl flow/top/timing.tcl \
     $(TILE_VIEWS)/tsu_tile_ss.insertion top-force
 	$(call top_stamp,$(TOP_CTS_BUFFER) $(TOP_CTS_DELAY_BUFFER) $(TOP_CTS_BALANCE) $(TOP_CTS_LEAD) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) \
 	  $(TOP_LAYER_ADJUSTMENTS))
@@ -172,14 +174,15 @@ endef
 top-cts: $(TOP_CTS_ODB)
 
 # global route, repair and fill
-$(TOP_BUILD)/grt.stamp: $(TOP_CTS_ODB) flow/top/route.tcl flow/top/balance.tcl flow/top/corners.tcl flow/top/wire_rc.tcl flow/top/timing.tcl top-force
+$(TOP_BUILD)/grt.stamp: $(TOP_CTS_ODB) flow/top/route.tcl flow/top/balance.tcl flow/top/tile_clock.tcl flow/top/corners.tcl flow/top/wire_rc.tcl flow/top/timing.tcl top-force
 	$(call top_stamp,$(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENTS) $(TOP_FILL_CELLS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_SLEW_MARGIN) \
-	  $(TOP_CTS_LEAD))
+	  $(TOP_CTS_LEAD) $(TOP_CTS_BUFFER) $(TOP_CLOCK_TARGET) $(TOP_TRIM_SIZES))
 
 $(TOP_GRT_ODB): $(TOP_BUILD)/grt.stamp
 	$(call top_openroad,route,TOP_IN=$(TOP_CTS_ODB) TOP_OUT=$@ TOP_LAYER_ADJUSTMENTS='$(TOP_LAYER_ADJUSTMENTS)' \
 	  TOP_FILL_CELLS='$(TOP_FILL_CELLS)' TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	  TOP_SLEW_MARGIN=$(TOP_SLEW_MARGIN) TOP_CTS_LEAD=$(TOP_CTS_LEAD))
+	  TOP_SLEW_MARGIN=$(TOP_SLEW_MARGIN) TOP_CTS_LEAD=$(TOP_CTS_LEAD) TOP_CTS_BUFFER=$(TOP_CTS_BUFFER) \
+	  TOP_CLOCK_TARGET=$(TOP_CLOCK_TARGET) TOP_TRIM_SIZES='$(TOP_TRIM_SIZES)')
 
 # detailed route, which must end without a violation
 $(TOP_BUILD)/route.stamp: $(TOP_GRT_ODB) flow/scripts/detail_route.tcl top-force
