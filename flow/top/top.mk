@@ -35,7 +35,12 @@ TOP_CLOCK_TARGET := 12
 TOP_TRIM_SIZES := $(foreach size,2 3 4f 6f 8 10 12 16f 24,BUFx$(size)_ASAP7_75t_L)
 TOP_SETUP_MARGIN := 10
 TOP_HOLD_MARGIN := 10
-TOP_SLEW_MARGIN := 20
+# The route stage repairs on global routes, which read the routed top's worst
+# setup path 17 ps and its worst hold paths (scan inputs at FF) up to 17 ps
+# better than extraction, and two loads' slew 6 % under (run 037).
+TOP_ROUTE_SETUP_MARGIN := 15
+TOP_ROUTE_HOLD_MARGIN := 25
+TOP_SLEW_MARGIN := 30
 TOP_CLOCK_LIMITS := TOP_LIMIT=15 ADJACENT_LIMIT=20
 
 # routing, clock nets on the two lowest-resistance layers
@@ -175,12 +180,12 @@ top-cts: $(TOP_CTS_ODB)
 
 # global route, repair and fill
 $(TOP_BUILD)/grt.stamp: $(TOP_CTS_ODB) flow/top/route.tcl flow/top/balance.tcl flow/top/tile_clock.tcl flow/top/corners.tcl flow/top/wire_rc.tcl flow/top/timing.tcl top-force
-	$(call top_stamp,$(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENTS) $(TOP_FILL_CELLS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_SLEW_MARGIN) \
+	$(call top_stamp,$(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENTS) $(TOP_FILL_CELLS) $(TOP_ROUTE_SETUP_MARGIN) $(TOP_ROUTE_HOLD_MARGIN) $(TOP_SLEW_MARGIN) \
 	  $(TOP_CTS_LEAD) $(TOP_CTS_BUFFER) $(TOP_CLOCK_TARGET) $(TOP_TRIM_SIZES))
 
 $(TOP_GRT_ODB): $(TOP_BUILD)/grt.stamp
 	$(call top_openroad,route,TOP_IN=$(TOP_CTS_ODB) TOP_OUT=$@ TOP_LAYER_ADJUSTMENTS='$(TOP_LAYER_ADJUSTMENTS)' \
-	  TOP_FILL_CELLS='$(TOP_FILL_CELLS)' TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	  TOP_FILL_CELLS='$(TOP_FILL_CELLS)' TOP_SETUP_MARGIN=$(TOP_ROUTE_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) \
 	  TOP_SLEW_MARGIN=$(TOP_SLEW_MARGIN) TOP_CTS_LEAD=$(TOP_CTS_LEAD) TOP_CTS_BUFFER=$(TOP_CTS_BUFFER) \
 	  TOP_CLOCK_TARGET=$(TOP_CLOCK_TARGET) TOP_TRIM_SIZES='$(TOP_TRIM_SIZES)')
 
