@@ -37,6 +37,16 @@ At the top the input delay counts from the ideal clock edge, not from the mean
 register arrival, because no register launches a reset and the top's tree
 (about 860 ps at SS) would otherwise eat the whole bound.
 
+At the top the bound runs from the port through the top's reset buffers into
+the tiles' first reset stages. The top's timer sees the tile's part through
+the view's setup arc on the reset pin, which carries the tile's clock latency
+(-303 ps at SS), so it reads the top's part with about 300 ps to spare where
+flat timing, which ignores that latency as the bound says, missed it by
+193.8 ps through a chain of eight repair buffers sized down to BUFx2 (run
+037). The top's trim stage therefore gives every buffer in the fan-out of
+``rst_n`` and ``ring_rst_n`` the strong size (BUFx12), and flat timing checks
+the whole bound.
+
 Register accesses cross between clk and ring_clk by a request and acknowledge
 handshake through two-flop synchronizers, with the data held stable in the
 sending domain. Every path between the two clocks is bounded by a

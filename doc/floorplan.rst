@@ -394,17 +394,24 @@ by ``flow/top/cts.tcl`` from the positions of the ports and the tile pins: a
 root buffer at the port, a trunk down the leg and west along the north strip
 to the middle of the row, and from there an equal-length binary tree to the
 eight tile pins, with a branch buffer over the middle of each pair, each
-quad and each half of the row. The clk tree runs 2 um above the tiles and the
+quad and each half of the row, and a driver on the row above each tile pin,
+so that the net into every tile is the same short stub. Without the drivers
+one buffer drove each pair of tile pins, those nets were routed as leaves on
+M3 to M5 by unequal ways, and the tiles' pins spread over 10.6 ps of arrival
+and 13 ps of slew (run 035). The clk tree runs 2 um above the tiles and the
 ring_clk tree 4.5 um above them. Every wire of the designed part gets
 repeaters at equal steps of at most 70 um, so mirrored branches hold the same
-cells at the same distances. All of it is BUFx12 in LVT.
+cells at the same distances. All of it is BUFx12 in LVT. The global router
+keeps the clock nets between buffers on M6 and M7 once the timer knows the
+clocks, so every routing stage reads the SDC before its first global route;
+run 037 read it after, and the router routed every clock net as a signal.
 
 The top's own registers take their clock from the branch buffer of the
 nearest pair of tiles, by the x position of each register. Each write stage's
 clock gate sits beside its pair of tiles, so its data registers are clocked
 with the tiles they feed, and no branch of the built part spans the row. Every
 pair node that has top registers carries one BUFx12 node tap beside its branch
-buffer, so the nodes see equal loads and the two tile pins of a pair equal
+buffer, so the nodes see equal loads and the two tile drivers of a pair equal
 wires. Below the node tap, a BUFx12 tap drives the ungated registers and every
 clock gate has a BUFx12 tap of its own. The tree builder then builds the trees
 below the taps and the clock gates only (``-clk_nets``), so the designed part
@@ -420,24 +427,37 @@ no node tap. A register with no other sink of its clock within 40 um (the
 BUFx12 tap of its own beside it, on the node tap's net, since the tree builder
 otherwise hangs it on a far leaf (104 um and 96 ps of slew in run 029).
 
-The tile registers sit the tile's insertion delay behind the tile pin. The
-tile's view stage writes the mean register arrival behind each clock pin at
-each corner (``tsu_tile_CORNER.insertion``). The balance step at the start
-of ``flow/top/cts_repair.tcl`` measures at SS the mean arrival at the
-registers of each tap and at the tile registers (tile pin plus insertion). A
-tap that is early gets BUFx2 delay buffers at its input, placed beside it,
-until its registers lead the tile registers by 7 ps, within the 15 ps of the
-plan. The first buffer's step, read with the tap's wire still on the net, is
-short of the rest, so a far tap takes four fifths of the count it gives and
-then a second round. If a tap is more than 12 ps later than the tiles, every
-pair of tiles gets a BUFx12 between its node and its two tile pins first,
-since the tile pins are too heavy a load for a BUFx2. The lead is there
-because the tile's view puts its registers at the pin's arrival plus its
-shortest internal clock path, so the timer at the top sees them earlier than
-they are, which costs the memory inputs their margin. The global-route stage
-measures the taps again on the global routes and trims each early tap the
-same way, since the routes load the taps' nets more than the placement
-estimate does. All of the balance procedures are in ``flow/top/balance.tcl``.
+The tile registers sit the tile's insertion delay behind the tile pin, and
+that delay grows with the slew at the pin (354 ps at an ideal edge and 377 ps
+at 60 ps of slew, SS, tile of run 031). The tile's view stage writes, for
+each corner, the tiles' mean late register arrival behind each clock pin at
+slews from 0 to 120 ps (``tsu_tile_CORNER.insertion``), and the top reads it
+at each tile pin's slew (``flow/top/tile_clock.tcl``). The balance step at the
+start of ``flow/top/cts_repair.tcl`` measures at SS the mean arrival at the
+registers of each tap and at the tile registers. A tap that is early gets
+BUFx2 delay buffers at its input, placed beside it, until its registers lead
+the tile registers by 7 to 12 ps. The first buffer's step, read with the tap's
+wire still on the net, is short of the rest, so a far tap takes four fifths
+of the count it gives and then a second round. If a tap is later than the
+tiles by more than the 5 ps step, every tile gets a BUFx12 in front of its pin
+first, until no tap is later, since the tile pins are too heavy a load for a
+BUFx2. The step is then repeated with each tap's difference corrected by what
+one global route adds to the placement estimate.
+
+The lead is set by the corners: from SS to FF the tiles' registers move about
+19 ps earlier against the top's (run 035), since the tiles' clock is mostly
+cells and the top's partly wire, so the tiles are to stand about 10 ps after
+the top's mean at SS and about as far before it at FF. The placement estimate
+does not hold the balance through global routing: run 038's taps read 5 to
+26 ps later on its global routes than the clock tree stage left them. The
+trim stage (``flow/top/trim.tcl``) therefore routes the top globally,
+measures the tiles' registers against the top registers' mean, and puts the
+same chain in front of every tile pin, BUFx12 buffers for the coarse step
+(22.6 ps each in run 038) and then the size of the buffer that drives the pin
+(BUFx2 to BUFx24), whichever brings the tiles nearest 12 ps after the top's
+mean on the global routes; run 037 read the routed tiles about 6 ps nearer the
+top than its global routes. All of the balance procedures are in
+``flow/top/balance.tcl``.
 ``flow/top/clock_report.tcl`` then writes, for each
 corner in a session of its own, every tile's register arrival against the
 top's mean and against its west neighbour, and fails on more than 15 ps or

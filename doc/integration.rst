@@ -97,20 +97,171 @@ and are synchronized inside each level on their own clock, at assertion as
 well as release, so each clock must run for at least three of its cycles
 while its reset is asserted.
 
+Resets and the first transfer
+-----------------------------
+
+Either domain can be reset while the other runs. Edges below are rising edges
+of the reset's own clock. Edge 1 is the first edge at which the reset port is
+sampled at its new level, low for an assertion and high for a release. The
+figures are those of the RTL, in which the first synchronizer stage takes the
+port at edge 1. In silicon a first stage that resolves late moves every later
+edge by one, so a controller should allow one edge more than the tables give.
+The synchronized reset changes at edge 2, and the registers behind it take the
+new level at edge 3.
+
+Core reset
+~~~~~~~~~~
+
+A core reset (``rst_n``) clears the state of the ``clk`` domain: C (to 0), the
+batch state, the update queue, the pending lists, the lookups and commands in
+flight, the counters and every configuration register, ``select``,
+``key_mask`` and the lookup enable included. The stage memory keeps its
+contents. The ring nodes keep running on ``ring_clk`` and pass packets on, but
+every request for a node is refused with the error bit and changes nothing.
+After the release every result is a miss until the table manager has recovered
+the table as described under "What the table manager does".
+
+Up to edge 3 of the assertion the block still runs. ``upd_ready`` stays 1
+through edge 3 when the queue has room, and a message accepted at edges 1 to
+3 of the assertion is lost with the queue. It is never written, and the
+sequencer keeps no trace of it. This is known behaviour of the block. The
+table manager has not seen such an update complete, so the recovery deletes
+its locations and inserts it again. The lookups in flight at edge 3, those taken at edges 1
+and 2 included, are dropped, and the last result leaves after edge 2.
+
+================================= ======================== =============================
+Output                            During the core reset    After the release
+================================= ======================== =============================
+res_valid                         0 after edge 3           1 first after edge 52, for the
+                                                           lookup taken at edge 3
+res_hit, res_action, res_segment  0 after edge 3           0 until the first result
+res_meta                          kept (no reset)          defined only with res_valid
+upd_ready                         1 up to edge 3, 0 after  1 after edge 3
+                                  edge 3
+mem_rd_en[t]                      0 after edge 3           1 first after edge 6t + 4
+mem_rd_addr                       kept                     defined only with mem_rd_en
+mem_wr_en                         0 after edge 3           first write after edge
+                                                           8 + s_t
+mem_wr_addr, mem_wr_data          kept                     defined only with mem_wr_en
+ring_out_valid, ring_out_data     running                  running
+================================= ======================== =============================
+
+``s_t`` is the number of write distribution stages between the sequencer and
+tile ``t``. It is 1 for tiles 6 and 7, 2 for tiles 4 and 5, 3 for tiles 2 and
+3, and 4 for tiles 0 and 1. The memory takes the first write at the edge after
+``mem_wr_en`` rises.
+
+=============================== =============================================================
+Input                           First transfer after the release of the core reset
+=============================== =============================================================
+lkup_valid, lkup_key, lkup_meta Taken at edge 3. Lookups offered at edges 1 and 2 are dropped.
+upd_valid, upd_data             Taken at edge 4, because ``upd_ready`` rises after edge 3.
+mem_rd_data[t]                  Taken at edge 6t + 6 (tile 0 at edge 6, tile 7 at edge 48),
+                                for the read of the lookup taken at edge 3. The port carries
+                                no read before then.
+ring_in_valid, ring_in_data     Packets are taken and passed on throughout the reset. A
+                                request is performed when it reaches its node at the third
+                                ``ring_clk`` edge after ``clk`` edge 2 or later. One that
+                                arrives earlier is refused with the error bit.
+scan_in                         Not affected. The chains shift at every edge with
+                                ``scan_en`` at 1, whatever the level of either reset.
+=============================== =============================================================
+
+The edges at which a ring access already in progress at the assertion
+completes or is refused are given under "Resets" in :doc:`interface`.
+
+Ring reset
+~~~~~~~~~~
+
+A ring reset (``ring_rst_n``) clears the ring nodes of the top and of every
+tile and the ring's return register, and loses every packet on the ring,
+including a request of the table manager, which then gets no response.
+Nothing on ``clk`` changes. The registers, C, the lookup enable, the update
+queue and the table keep their contents, and lookups, updates and memory
+accesses go on at full rate. A request whose toggle had reached the ``clk``
+side before the reset may still be performed, so the table manager reads that
+register back.
+
+=============================== ======================== =============================
+Output                          During the ring reset    After the release
+=============================== ======================== =============================
+ring_out_valid                  0 after ring edge 3      1 first after ring edge 12,
+                                                         for the packet taken at ring
+                                                         edge 3
+ring_out_data                   no reset                 defined only with
+                                                         ring_out_valid
+res_*, upd_ready, mem_*         running                  running
+=============================== ======================== =============================
+
+=============================== =============================================================
+Input                           First transfer after the release of the ring reset
+=============================== =============================================================
+ring_in_valid, ring_in_data     Packet taken at ring edge 3 and passed on. Packets offered at
+                                ring edges 1 and 2 are dropped.
+Request for a node              Performed when it reaches its node at ring edge 10 or later,
+                                refused with the error bit before. A request taken at ring
+                                edge e reaches the top node at edge e and tile ``t`` at edge
+                                e + 8 - t, so the first request performed is one offered at
+                                ring edge 10 for the top node, and at ring edge t + 2, but
+                                not before edge 3, for tile ``t`` (edge 9 for tile 7, edge 3
+                                for tiles 0 and 1).
+lkup_*, upd_*, mem_rd_data      Not interrupted.
+scan_in                         Not affected.
+=============================== =============================================================
+
+Simulation
+~~~~~~~~~~
+
+The edge numbers in the tables were confirmed by simulation with the probe
+testbench ``tests/probe/reset_probe_tb.sv`` of the top's RTL, which
+``scripts/reset_probe.sh`` (``make reset-probe``) builds with Verilator 5.046 and the
+clock gate model of the project's checks, and runs it four times with
+``ring_clk`` starting 137, 1999, 3333 and 4871 ps after ``clk``. Each run
+asserts the core reset eight times and the ring reset six times, with a lookup
+on every cycle, update messages offered at each edge around the assertion and
+the release, and a ring request offered on every ring cycle. The probe samples
+the ports and reads the update queue, the read-data register of every tile and
+the request decision of the top node and of tiles 0 and 7. All four runs ended
+``RESET PROBE MATCH`` (``run_phase*.log``), with these results. The probe was seen to fail once on a wrong expectation:
+with ``upd_ready`` expected to fall at edge 4, a run printed 8 mismatches and
+the script's check failed. The results:
+
+- the messages offered at edges 1 to 5 of a core reset assertion were taken at
+  edges 1, 2 and 3, the queue was empty during the reset, and none of them
+  reached ``mem_wr_en``;
+- after every core release, the first lookup was taken at edge 3 and its
+  result was valid after edge 52, the first message was taken at edge 4, its
+  write raised ``mem_wr_en`` after edge 8 + ``s_t``, and tile ``t`` raised
+  ``mem_rd_en`` after edge 6t + 4 and took its first read data at edge
+  6t + 6;
+- every ring answer seen during a core reset carried the error bit, and the
+  first request performed after the release was taken at the third ring edge
+  after ``clk`` edge 2, in all 16 trials at the top node and all 16 at tile 0;
+- after every ring release, the first packet passed on was the one offered at
+  ring edge 3, and the top node, tile 7 and tile 0 took their first request at
+  their ring edges 10, 10 and 11, offered at ring edges 10, 9 and 3;
+- during every ring reset, 40 results came out in 40 ``clk`` cycles, two
+  messages offered then were taken and written, and the lookup enable written
+  before the reset stayed 1.
+
+Shift with both resets held low was simulated on the placed tile netlist that
+``scripts/scan_shift_sim tile`` writes, with its testbench's parameter
+``RESET_LEVEL`` at 0, which holds ``rst_n`` and ``ring_rst_n`` low (run by the
+same script). All 21 chains passed in 496 shift cycles. The simulation
+has no delays and cannot show a late synchronizer, and the top's netlist was
+not simulated through reset.
+
 Modes and scan
 --------------
 
 In functional operation ``scan_en`` must be 0, because it also opens every
-clock gate. This is the only case value of mode func. In mode shift
-``scan_en`` is 1, both clocks run at 100 MHz, and a chain shifts one flop a
-cycle of its own clock. The chains invert, so a pattern is loaded inverted or
-checked against its inverse at ``scan_out``. There is no capture mode of its
-own. A capture cycle is a functional cycle with ``scan_en`` at 0, and only the
-shift of every chain is simulated (``scripts/scan_shift_sim``).
+clock gate. This is the only case value of mode func
+(``set_case_analysis 0`` in ``constraints/tsu_top.func.sdc``). Mode shift has
+``scan_en`` at 1 as its only case value (``constraints/tsu_top.shift.sdc``).
+The tile's constraints of each mode hold the same value.
 
 There are 181 chains, 363 scan ports with ``scan_en``, and at most 250 flops
-in a chain. ASAP7's scan flop has only an inverted output, so every chain
-inverts.
+in a chain.
 
 ====================== ========================= ==============================
 Chains                 Ports                     Edge
@@ -127,6 +278,39 @@ top, ring_clk          scan_in[180],             east edge of the leg
 
 Chain ``21t + c`` is chain ``c`` of tile ``t``, where chain 20 of each tile
 is on ``ring_clk`` and the others on ``clk``. No scan port faces the crook.
+The size report of run 017 gives these lengths:
+
+========= ========== ======= =====================
+Level     Clock      Chains  Flops in a chain
+========= ========== ======= =====================
+tile      clk        20      231 or 232
+tile      ring_clk   1       104
+top       clk        12      242 or 243
+top       ring_clk   1       153
+========= ========== ======= =====================
+
+Which chain has which length is given by the chain maps that the flow writes
+with the databases (``build/flow_tile/scan_chains.txt`` and
+``build/flow_top/reports/scan_chains.txt``). ASAP7's scan flop (SDFHx1) has
+only an inverted output, so a chain with an odd number of flops inverts and
+one with an even number does not. A pattern for an inverting chain is loaded inverted
+and checked against its inverse at ``scan_out``.
+
+To shift, the tester holds ``scan_en`` at 1 and runs ``clk`` and ``ring_clk``
+at 100 MHz. At each rising edge of its own clock every chain takes one bit
+from its ``scan_in`` and moves one bit to its ``scan_out``. The shift
+constraints leave the tester a quarter of the 10 ns period on each side:
+``scan_in`` may change from a rising edge until 2.5 ns after it, and
+``scan_out`` is valid from 2.5 ns before each rising edge until that edge. A
+full load takes 243 shift cycles, the length of the longest chain, and the
+previous pattern is unloaded in the same cycles. Shift does not depend on
+either reset.
+
+There is no capture mode of its own. A capture cycle is a functional cycle
+with ``scan_en`` at 0. The reset synchronizers are on the chains, so in a
+capture cycle the logic sees the reset level that the pattern loaded into
+them, not the level at ``rst_n`` or ``ring_rst_n``. Only the shift of every
+chain is simulated (``scripts/scan_shift_sim``).
 
 Power and bumps
 ---------------

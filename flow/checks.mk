@@ -1,4 +1,4 @@
-.PHONY: scan-sim-tile scan-sim-top xcheck-tile xcheck-top
+.PHONY: scan-sim-tile scan-sim-top xcheck-tile xcheck-top reset-probe
 
 # scan shift through every chain of the placed databases
 scan-sim-tile: $(TILE_PLACED_ODB)
@@ -6,6 +6,10 @@ scan-sim-tile: $(TILE_PLACED_ODB)
 
 scan-sim-top: $(TOP_PLACE_ODB) $(TILE_PLACED_ODB)
 	scripts/scan_shift_sim top
+
+# reset edges of the top's RTL and a tile shift with both resets low, for the integration notes
+reset-probe: scan-sim-tile
+	scripts/reset_probe.sh
 
 # control outputs after reset, from unknown registers
 xcheck-tile:

@@ -352,11 +352,11 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
    * - 037
      - tsu_top
      - e2972a8
-     - make top on the tile of run 036 (views with the 320 ps input limit); in detailed routing when this was written
-     - +10.6 (global route)
+     - make top on the tile of run 036 (views with the 320 ps input limit), to GDS; sign-off without DRC, the SDC audits and the function groups
+     - -6.6 (sign-off)
+     - -6.6
+     - -6.8 (sign-off, FF)
      - 0
-     - +10.0 (FF, global route)
+     - 0
      - n/a
-     - n/a
-     - n/a
-     - the three repair rounds after the fresh global route take setup from -27.6 to +10.6 ps and leave no slew over the limit on the global routes; not yet routed
+     - the three repair rounds after the fresh global route take setup from -27.6 to +10.6 ps on the global routes; routed, 2 slews over the limit, tiles +13.3 to +37.8 ps from the top's mean at SS, flat timing -193.8 ps on the reset; see the record of run 038

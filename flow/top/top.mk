@@ -8,6 +8,7 @@ TOP_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/top/config.mk)
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TOP_MAX_ROUTING_LAYER := M7
 TOP_CTS_ODB := $(TOP_BUILD)/4_cts.odb
+TOP_TRIM_ODB := $(TOP_BUILD)/5_0_trim.odb
 TOP_GRT_ODB := $(TOP_BUILD)/5_1_grt.odb
 TOP_ROUTE_ODB := $(TOP_BUILD)/6_1_route.odb
 TOP_FINAL_ODB := $(TOP_BUILD)/6_final.odb
@@ -178,16 +179,23 @@ endef
 
 top-cts: $(TOP_CTS_ODB)
 
+# strong reset buffers and the trim of the tiles against the top's registers, on a global route
+$(TOP_BUILD)/trim.stamp: $(TOP_CTS_ODB) flow/top/trim.tcl flow/top/balance.tcl flow/top/tile_clock.tcl flow/top/corners.tcl \
+    flow/top/wire_rc.tcl flow/top/timing.tcl $(TILE_VIEWS)/tsu_tile_ss.insertion top-force
+	$(call top_stamp,$(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENTS) $(TOP_CTS_LEAD) $(TOP_CTS_BUFFER) $(TOP_CLOCK_TARGET) $(TOP_TRIM_SIZES))
+
+$(TOP_TRIM_ODB): $(TOP_BUILD)/trim.stamp
+	$(call top_openroad,trim,TOP_IN=$(TOP_CTS_ODB) TOP_OUT=$@ TOP_LAYER_ADJUSTMENTS='$(TOP_LAYER_ADJUSTMENTS)' \
+	  TOP_CTS_LEAD=$(TOP_CTS_LEAD) TOP_CTS_BUFFER=$(TOP_CTS_BUFFER) TOP_CLOCK_TARGET=$(TOP_CLOCK_TARGET) TOP_TRIM_SIZES='$(TOP_TRIM_SIZES)')
+
 # global route, repair and fill
-$(TOP_BUILD)/grt.stamp: $(TOP_CTS_ODB) flow/top/route.tcl flow/top/balance.tcl flow/top/tile_clock.tcl flow/top/corners.tcl flow/top/wire_rc.tcl flow/top/timing.tcl top-force
-	$(call top_stamp,$(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENTS) $(TOP_FILL_CELLS) $(TOP_ROUTE_SETUP_MARGIN) $(TOP_ROUTE_HOLD_MARGIN) $(TOP_SLEW_MARGIN) \
-	  $(TOP_CTS_LEAD) $(TOP_CTS_BUFFER) $(TOP_CLOCK_TARGET) $(TOP_TRIM_SIZES))
+$(TOP_BUILD)/grt.stamp: $(TOP_TRIM_ODB) flow/top/route.tcl flow/top/balance.tcl flow/top/tile_clock.tcl flow/top/corners.tcl flow/top/wire_rc.tcl flow/top/timing.tcl top-force
+	$(call top_stamp,$(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENTS) $(TOP_FILL_CELLS) $(TOP_ROUTE_SETUP_MARGIN) $(TOP_ROUTE_HOLD_MARGIN) $(TOP_SLEW_MARGIN))
 
 $(TOP_GRT_ODB): $(TOP_BUILD)/grt.stamp
-	$(call top_openroad,route,TOP_IN=$(TOP_CTS_ODB) TOP_OUT=$@ TOP_LAYER_ADJUSTMENTS='$(TOP_LAYER_ADJUSTMENTS)' \
+	$(call top_openroad,route,TOP_IN=$(TOP_TRIM_ODB) TOP_OUT=$@ TOP_LAYER_ADJUSTMENTS='$(TOP_LAYER_ADJUSTMENTS)' \
 	  TOP_FILL_CELLS='$(TOP_FILL_CELLS)' TOP_SETUP_MARGIN=$(TOP_ROUTE_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) \
-	  TOP_SLEW_MARGIN=$(TOP_SLEW_MARGIN) TOP_CTS_LEAD=$(TOP_CTS_LEAD) TOP_CTS_BUFFER=$(TOP_CTS_BUFFER) \
-	  TOP_CLOCK_TARGET=$(TOP_CLOCK_TARGET) TOP_TRIM_SIZES='$(TOP_TRIM_SIZES)')
+	  TOP_SLEW_MARGIN=$(TOP_SLEW_MARGIN) TOP_CTS_LEAD=$(TOP_CTS_LEAD))
 
 # detailed route, which must end without a violation
 $(TOP_BUILD)/route.stamp: $(TOP_GRT_ODB) flow/scripts/detail_route.tcl top-force

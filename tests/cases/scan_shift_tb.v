@@ -4,6 +4,8 @@ module scan_shift_tb;
 
   parameter PORTS = 21;
   parameter MAX_CYCLES = 1024;
+  // both resets' level during the shift: released, or held for the integration notes' probe
+  parameter RESET_LEVEL = 1'b1;
 
   localparam WALK_BITS = 16;
   localparam real HALF_PERIOD = 5.0;
@@ -17,8 +19,8 @@ module scan_shift_tb;
   `DUT dut (
     .clk(clk),
     .ring_clk(ring_clk),
-    .rst_n(1'b1),
-    .ring_rst_n(1'b1),
+    .rst_n(RESET_LEVEL),
+    .ring_rst_n(RESET_LEVEL),
     .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)
