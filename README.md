@@ -28,39 +28,34 @@ The figures in the table come from the runs that each row names:
 - Tile: **SIGNOFF PASS** in run 036 (scripts of commit 22efc10, recorded in
   `runs/signoff.csv`): setup +7.4 ps, hold +2.4 ps, no slew over the limit,
   IR 0.43 %, DRC, LVS, equivalence, gate-level simulation, coverage and
-  mutants pass. Its flow reads each SDC after the parasitics, so that the
-  port budgets count from the right register (run 033), ends the route stage
-  with three rounds of slew, setup and hold repair, and repairs what the
-  routed wires leave over in a post-route stage (three hold buffers and an
-  incremental route of 16 nets in run 036).
-- Top: run 035 is the first routed top with node taps on the tile tree, the
-  denser M8 and M9 grid and the SDC read after the parasitics, built on the
-  tile views of run 031. Its clock report is within every limit (tiles +2.0
-  to +12.5 ps from the top's mean at SS, -10.3 to -1.8 ps at FF, adjacent
-  tiles within 5.9 ps), and sign-off without DRC and the function checks
-  passes IR (0.42 % and 0.39 %, the top's own cells), LVS, routing and
-  grid, but misses setup by 38.6 ps (the update queue's read pointer, a
-  net sent round by the last global route), hold by 4.7 ps (scan inputs)
-  and 30 slews up to 0.397 ns. Flat timing of that top misses setup by
-  187.1 ps through a 954 ps slew at a tile's scan pin, which the tile's views
-  did not limit. The route stage now repairs after its last global route,
-  the tile views now limit every input to 320 ps, and run 037 rebuilds the
-  top on the tile of run 036: on its global routes it reads setup +10.6 ps
-  and hold +10.0 ps with no slew over the limit; it has not been routed yet.
-- Flat timing and the clock report disagree by 10 to 15 ps on the tiles'
-  arrival against the top's mean (run 035), which is not yet explained. The
-  top's post-route repair stage (`flow/top/eco.tcl`) is still out of the flow
-  (run 023). Every miss is a row in `signoff/pending`.
+  mutants pass.
+- Top: run 037 (scripts of e2972a8, on the tile of run 036) is routed to GDS
+  with no routing violation. Sign-off without DRC, the SDC audits and the
+  function groups passes structure, placement, grid, equivalence, crossings,
+  parasitics, corners, macros, LVS, power, routing and IR, and misses setup by
+  6.6 ps (1 endpoint), hold by 6.8 ps (43 scan inputs at FF) and the slew
+  limit on 2 pins (0.340 ns). Its clock report, now read at each tile pin's
+  slew, and flat timing agree within 1.6 ps, and both put the tiles' registers
+  up to 37.8 ps after the top registers' mean at SS against 15 ps. Flat
+  timing also misses the reset bound by 193.8 ps through a chain of small
+  repair buffers, which the top's timer does not see through the tile view.
+- Run 038 (commit d2533a8 and later) rebuilds the top from its clock tree with
+  a driver for each tile pin, clock nets on M6-M7, a trim stage that puts the
+  tiles 12 ps after the top's mean on a global route and sizes the reset
+  buffers up, and larger repair margins in the route stage; it had not been
+  routed when this was written (see `runs/038-top-tile-drivers.rst`).
+- The top's post-route repair stage (`flow/top/eco.tcl`) is still out of the
+  flow (run 023). Every miss is a row in `signoff/pending`.
 
 | target | specification | measured | where |
 |---|---|---|---|
 | throughput | 1 lookup per cycle | 1.0 (bench_lookups_per_cycle) | bench `test=workload`, run 014 and the top's function run at 9de078e |
 | latency | at most 51 cycles | 50 (bench_latency_cycles) | same |
 | tile setup and hold, both modes, sign-off | met at SS, TT and FF | setup +7.4 ps (SS), hold +2.4 ps (FF); SIGNOFF PASS | run 036 |
-| top setup and hold, both modes, sign-off | met at SS, TT and FF | setup -38.6 ps (SS, 7 endpoints), hold -4.7 ps (FF, 58 endpoints), on the tile views of run 031 | run 035 |
-| flat timing across the hierarchy | met at SS and FF | setup -187.1 ps (SS func, a 954 ps slew at a tile scan pin), -73.0 ps (SS shift), hold -5.0 ps (FF func), -4.8 ps (FF shift) | `scripts/flat_timing.tcl` on run 035 with the tile of run 031 |
-| tile registers against the top's mean | within 15 ps at every corner | clock report +2.0 to +12.5 ps (SS), -7.4 to +1.7 ps (TT), -10.3 to -1.8 ps (FF); flat timing +14.9 to +28.2 ps (SS), -3.1 to +8.8 ps (FF) | `make top-clocks` and flat timing, run 035 |
-| adjacent tiles' key-chain registers | within 20 ps at every corner | 5.9 ps (clock report); flat 9.2 ps (SS), 8.8 ps (FF) | run 035 |
+| top setup and hold, both modes, sign-off | met at SS, TT and FF | setup -6.6 ps (SS, 1 endpoint), hold -6.8 ps (FF, 43 endpoints), 2 slews at 0.340 ns | run 037, sign-off without DRC, SDC audits and function groups |
+| flat timing across the hierarchy | met at SS and FF | setup -193.8 ps (SS, reset bound into u_tile0), lookup keys into u_tile0 -19.2 ps and read data -16.6 ps (SS), hold -6.8 ps (FF) | `scripts/flat_timing.tcl` on run 037 with the tile of run 036 |
+| tile registers against the top's mean | within 15 ps at every corner | clock report +13.3 to +37.8 ps (SS), +1.8 to +24.2 ps (TT), -2.5 to +17.1 ps (FF); flat timing +12.8 to +36.2 ps (SS), -2.6 to +16.2 ps (FF) | `make top-clocks` and flat timing, run 037 |
+| adjacent tiles' key-chain registers | within 20 ps at every corner | clock report 20.8 ps (SS, u_tile1 to u_tile2); flat 19.7 ps (SS), 16.8 ps (FF) | run 037 |
 | static IR drop at the virus power | tile 0.8 %, top 1.6 % | tile 0.43 % (run 036); top VDD 0.42 %, VSS 0.39 % of the top's own cells (run 035) | runs 035, 036 |
 | static IR drop per tile instance at 1.25 times | 3 % per rail | worst 2.191 % (u_tile0, VSS: 11.54 mV of the top and 3.80 mV of the tile's own), with the workload's activity on every pin of both levels; IR maps in `doc/images/ir/` | `scripts/ir_drop` on the routed top of run 035 with the tile of run 036 |
 | SLVT share | at most 32 % of cells | 10.5 % (tile 12.1 %, top 0 %) | `make size-report` on the final databases of run 017 |
