@@ -38,9 +38,11 @@ TOP_SETUP_MARGIN := 10
 TOP_HOLD_MARGIN := 10
 # The route stage repairs on global routes, which read the routed top's worst
 # setup path 17 ps and its worst hold paths (scan inputs at FF) up to 17 ps
-# better than extraction, and two loads' slew 6 % under (run 037).
+# better than extraction, and two loads' slew 6 % under (run 037). A hold
+# margin of 25 ps gave 8,137 endpoints to repair, and the repair had not ended
+# its first pass after 35 minutes (run 038).
 TOP_ROUTE_SETUP_MARGIN := 15
-TOP_ROUTE_HOLD_MARGIN := 25
+TOP_ROUTE_HOLD_MARGIN := 15
 TOP_SLEW_MARGIN := 30
 TOP_CLOCK_LIMITS := TOP_LIMIT=15 ADJACENT_LIMIT=20
 
