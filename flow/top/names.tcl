@@ -45,5 +45,14 @@ foreach net [$block getNets] {
 }
 puts "names: $renamed cells and nets renamed"
 
+# The trim stage marked its tile buffers dont_touch before their supplies were
+# connected, and global_connect skips such a cell, so that sixteen supply pins
+# were on no net in run 038. Every cell's supplies are connected here, with the
+# marks lifted, since no repair follows.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+global_connect
+
 write_db $::env(TOP_OUT)
 write_def [file rootname $::env(TOP_OUT)].def
