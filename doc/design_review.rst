@@ -124,15 +124,14 @@ planned and have no record in ``runs/``.
        budgets carry the rest, so hold is repaired inside the tile.
      - Tile hold repair against the -15 ps input budgets after the clock
        tree: run 003 (FF hold +7.9 ps at placement RC). On the routed top of
-       run 035 (node taps on the tile tree, tile views of run 031), the clock
-       report puts the tile registers +2.0 to +12.5 ps (SS), -7.4 to +1.7 ps
-       (TT) and -10.3 to -1.8 ps (FF) from the top registers' mean, within
-       the 15 ps. Flat timing of the same top reads them at +14.9 to
-       +28.2 ps (SS) and -3.1 to +8.8 ps (FF), so the 15 ps is missed at SS
-       by flat timing, and the two disagree by 10 to 15 ps
-       (``signoff/pending``). The top's sign-off hold: -4.7 ps (FF, scan
-       inputs into the leg); flat hold: -5.0 ps (FF func), -4.8 ps (FF
-       shift).
+       run 038 (a driver for each tile pin and a trim stage), the clock
+       report, which reads each tile at its pin's slew and agrees with flat
+       timing within 1.5 ps, puts the tile registers +32.4 to +37.4 ps (SS),
+       +20.4 to +26.6 ps (TT) and +15.7 to +22.4 ps (FF) from the top
+       registers' mean; flat timing reads +30.9 to +35.6 ps (SS) and +16.4
+       to +21.1 ps (FF). Not met: 15 ps is missed at every corner
+       (``signoff/pending``). The top's sign-off hold: -1.9 ps (FF, 2 scan
+       inputs); flat hold: -11.5 ps (FF, tile 7 into the resolver).
    * - 11
      - A clock trunk tapped along the row cannot hold 20 ps between tile 0
        and tile 7 at every corner, because its wire delay does not scale
@@ -140,11 +139,11 @@ planned and have no record in ``runs/``.
      - minor
      - Equal-length binary tree from the middle of the row. 20 ps between
        adjacent tiles.
-     - Top clock report on the routed top of run 035 at SS, TT and FF: at
-       most 5.9 ps between adjacent tiles, with each tile read at its clock
-       pin plus the tile's own insertion delay from its view. Flat timing of
-       the same top: at most 9.2 ps (SS) and 8.8 ps (FF) between the
-       key-chain registers of adjacent tiles, tile 7 included. Met.
+     - Top clock report on the routed top of run 038 at SS, TT and FF: at
+       most 5.2 ps between adjacent tiles, with each tile read at its clock
+       pin plus the tile's own insertion delay at that pin's slew, from its
+       view. Flat timing of the same top: at most 4.7 ps (SS and FF) between
+       the key-chain registers of adjacent tiles. Met.
    * - 12
      - A replacement moves a key from tile 0 to tile 7, and a delete of the
        new copy follows at once. It lands in tile 7 while lookups that read

@@ -97,6 +97,33 @@ and are synchronized inside each level on their own clock, at assertion as
 well as release, so each clock must run for at least three of its cycles
 while its reset is asserted.
 
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+Late arrivals from an ideal edge at the ``clk`` port, on the routed top of
+run 038 with the tile of run 036, from ``flow/top/clock_report.tcl`` (one
+corner a session): the top registers' mean, and for each tile its clock pin
+and its registers' mean (the pin plus the tile's insertion delay at that
+pin's slew, from the tile's view). Each cell gives pin / registers, in ps.
+
+========= ================ ================ ================
+Tile      SS               TT               FF
+========= ================ ================ ================
+u_tile0   670.9 / 1026.5   516.8 / 772.7    427.8 / 627.9
+u_tile1   675.8 / 1031.4   522.0 / 777.9    432.8 / 632.9
+u_tile2   674.2 / 1029.8   520.9 / 776.8    432.0 / 632.1
+u_tile3   672.0 / 1027.6   518.8 / 774.7    430.0 / 630.1
+u_tile4   673.4 / 1029.0   518.9 / 774.8    429.4 / 629.5
+u_tile5   673.0 / 1028.5   518.5 / 774.4    429.0 / 629.1
+u_tile6   671.8 / 1027.3   516.7 / 772.6    426.9 / 627.0
+u_tile7   671.0 / 1026.6   515.9 / 771.8    426.1 / 626.2
+top mean  994.1            751.4            610.5
+========= ================ ================ ================
+
+The port budgets count from the top registers' mean. The tiles' registers
+stand 16 to 37 ps after it in this run, more than the 15 ps that the plan
+allows (see What is open).
+
 Resets and the first transfer
 -----------------------------
 
@@ -374,3 +401,22 @@ reset the table manager recovers the table with lookups disabled:
 
 Until step 5 every result is a miss. A reset of the ring domain alone needs
 no recovery: registers and the table keep their contents.
+
+What is open
+------------
+
+The figures of the latest routed top (run 038) and what is not yet checked;
+the README and ``signoff/pending`` carry the same list.
+
+- Top sign-off: hold -1.9 ps at FF on two scan inputs; setup, slews, LVS,
+  routing, power and the rest of the layout and timing groups pass. DRC, the
+  clock and SDC audits and the function groups were not run on this
+  database; the clock audit had not ended after 3 h 30 min on run 037.
+- Clock balance: the tiles' registers stand +32.4 to +37.4 ps (SS) and
+  +15.7 to +22.4 ps (FF) after the top registers' mean, against 15 ps;
+  adjacent tiles are within 5.2 ps.
+- Flat timing: setup -68.5 ps (SS, a scan input into tile 4 in mode func),
+  -31.9 ps on lookup keys into tile 0, -11.9 to -20.9 ps on read data into
+  the tiles; hold -11.5 ps at FF (tile 7's results into the resolver).
+- IR per tile instance at 1.25 times the virus power was last run on the
+  routed top of run 035 (worst 2.191 %); it has not been run on run 038.

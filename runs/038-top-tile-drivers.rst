@@ -158,3 +158,109 @@ The eight buffers of each reset net were sized up to BUFx12 in the same
 stage. The first repair round of the route stage found 3,327 endpoints under
 the 15 ps hold margin and inserted 3,130 hold buffers (run 037: 568 under
 10 ps).
+
+Routed top
+----------
+
+``make top`` in a copy of the checkout at commit b6ec185 (the names stage
+of bd0e8dc, below), from the clock tree stage on, detailed route on 12
+threads: 69 min and 22 passes, no violation. The flow's extracted timing
+(``6_final``) reads setup +19.9 ps at SS and hold -1.9 ps at FF, with
+135,008 instances (run 037: 130,916).
+
+Clock report (``flow/top/clock_report.tcl``, one corner a session, with the
+tile views of run 036 written by the new view stage); each cell gives the tile
+pin's arrival and the tiles' registers, in ps:
+
+========= ================ ================ ================
+Tile      SS               TT               FF
+========= ================ ================ ================
+u_tile0   670.9 / 1026.5   516.8 / 772.7    427.8 / 627.9
+u_tile1   675.8 / 1031.4   522.0 / 777.9    432.8 / 632.9
+u_tile2   674.2 / 1029.8   520.9 / 776.8    432.0 / 632.1
+u_tile3   672.0 / 1027.6   518.8 / 774.7    430.0 / 630.1
+u_tile4   673.4 / 1029.0   518.9 / 774.8    429.4 / 629.5
+u_tile5   673.0 / 1028.5   518.5 / 774.4    429.0 / 629.1
+u_tile6   671.8 / 1027.3   516.7 / 772.6    426.9 / 627.0
+u_tile7   671.0 / 1026.6   515.9 / 771.8    426.1 / 626.2
+top mean  994.1            751.4            610.5
+========= ================ ================ ================
+
+================================ ===================== =====================
+Item                             Run 037               Run 038
+================================ ===================== =====================
+tile pin slews, SS               37.6 to 68.0 ps       7.3 to 7.5 ps
+adjacent tiles, worst            20.8 ps (SS)          5.2 ps (TT)
+tiles to the top's mean, SS      +13.3 to +37.8 ps     +32.4 to +37.4 ps
+tiles to the top's mean, TT      +1.8 to +24.2 ps      +20.4 to +26.6 ps
+tiles to the top's mean, FF      -2.5 to +17.1 ps      +15.7 to +22.4 ps
+flat timing, tiles to the mean   +12.8 to +36.2 (SS)   +30.9 to +35.6 (SS),
+                                                       +16.4 to +21.1 (FF)
+flat timing, adjacent tiles      19.7 ps               4.7 ps
+================================ ===================== =====================
+
+The drivers did what they were for: the tiles now spread over 5 ps at every
+corner, and the clock report and flat timing agree within 1.5 ps. The mean
+did not: the route stage's first global route read the trimmed tiles +15.2 ps
+after the top's mean, and the routed top reads them 20 ps later than that,
+where run 037's routed tiles stood about 6 ps nearer the top than its global
+routes. What moved the top's registers earlier, or the tiles later, between
+the route stage's first global route and extraction is not found yet; the
+candidates are the 3,130 hold buffers of the first repair round, which load
+the top's leaf nets and the tiles' pins alike, and the leaf nets of the top's
+trees, which the global router keeps on the signal layers. The 15 ps limit is
+missed at every corner, and the next step is to read the tiles' offset after
+each repair round of the route stage and against extraction of the routed
+database, and to set the trim's target from that.
+
+Flat timing (``make flat-timing``, the tile of run 036):
+
+=============== ==================================== ====================================
+Run             Run 037                              Run 038
+=============== ==================================== ====================================
+SS func setup   -193.8 ps (rst_n into u_tile0)       -68.5 ps (scan_in[85] into u_tile4's
+                                                     scan input, func-mode budget 20 ps)
+SS shift setup  -193.8 ps                            +55.0 ps
+FF func hold    -6.8 ps                              -11.5 ps (u_tile7's results into
+                                                     the resolver, 129 endpoints)
+FF shift hold   -6.8 ps                              -11.5 ps (439 endpoints)
+lookup keys     -19.2 ps (u_tile0)                   -31.9 ps (u_tile0)
+read data       -16.6 to +2.4 ps                     -11.9 to -20.9 ps
+=============== ==================================== ====================================
+
+The reset's chain of BUFx12 meets its bound; the largest flat misses are now
+paths whose tile part the top's timer reads through the view (scan inputs and
+lookup keys into the tiles, read data) and tile 7's results into the
+resolver's registers, whose clock stands later than the tiles' by more than
+the hold window allows at FF.
+
+Sign-off
+--------
+
+``signoff run signoff/tsu_top.toml --only`` structure, placement, macros,
+grid, routing, power, ir, corners, parasitics, slack, electrical, crossings,
+equiv and lvs, on 6 and then 8 cores, in ``build/signoff_top038``. The first
+run failed grid (16 supply pins of the trim stage's eight buffers on no net:
+the trim marked them dont_touch before ``global_connect``, which skips such a
+cell) and could not run IR on them. The names stage now connects every cell's
+supplies with the marks lifted (commit bd0e8dc); the names, extraction, view
+and GDS stages were run again, and the sign-off run after it is reported below.
+
+=================== ===================================== =====================================
+Item                Run 037                               Run 038
+=================== ===================================== =====================================
+setup, SS           -6.6 ps (1 endpoint)                  +17.7 ps (scan_in[85] into u_tile4)
+hold, FF            -6.8 ps (43 endpoints)                -1.9 ps (2 endpoints: the ring reset
+                                                          synchronizer's first stage into
+                                                          u_resolver/hop_phv[122]/SI)
+slews over 0.32 ns  2 (worst 0.340 ns)                    0
+IR, VDD / VSS       passed (tile power counted)           1.12 % / 1.44 % (limit 1.6 %)
+grid, LVS, routing  pass                                  pass
+=================== ===================================== =====================================
+
+The electrical group's only failure in the second run is the pending row for
+slews, under which nothing failed any more; the row is removed. DRC, the
+clock and SDC audits (which had not ended after 3 h 30 min on run 037 and
+were stopped), the function groups and IR per tile instance were not run on
+this database. Hold at FF is the one sign-off miss left of this run; the top
+has no post-route repair stage in the flow.

@@ -360,3 +360,14 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
      - 0
      - n/a
      - the three repair rounds after the fresh global route take setup from -27.6 to +10.6 ps on the global routes; routed, 2 slews over the limit, tiles +13.3 to +37.8 ps from the top's mean at SS, flat timing -193.8 ps on the reset; see the record of run 038
+   * - 038
+     - tsu_top
+     - bd0e8dc
+     - make top from the clock tree (tile drivers, trim stage, route margins 15 ps), to GDS; sign-off without DRC, the clock and SDC audits and the function groups
+     - +17.7 (sign-off)
+     - 0
+     - -1.9 (sign-off, FF)
+     - 0
+     - 0
+     - n/a
+     - adjacent tiles within 5.2 ps and the clock report within 1.5 ps of flat timing, but the routed tiles stand +32.4 to +37.4 ps after the top's mean at SS; no slew over the limit; see the record

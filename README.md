@@ -29,21 +29,28 @@ The figures in the table come from the runs that each row names:
   `runs/signoff.csv`): setup +7.4 ps, hold +2.4 ps, no slew over the limit,
   IR 0.43 %, DRC, LVS, equivalence, gate-level simulation, coverage and
   mutants pass.
-- Top: run 037 (scripts of e2972a8, on the tile of run 036) is routed to GDS
-  with no routing violation. Sign-off without DRC, the SDC audits and the
-  function groups passes structure, placement, grid, equivalence, crossings,
-  parasitics, corners, macros, LVS, power, routing and IR, and misses setup by
-  6.6 ps (1 endpoint), hold by 6.8 ps (43 scan inputs at FF) and the slew
-  limit on 2 pins (0.340 ns). Its clock report, now read at each tile pin's
-  slew, and flat timing agree within 1.6 ps, and both put the tiles' registers
-  up to 37.8 ps after the top registers' mean at SS against 15 ps. Flat
-  timing also misses the reset bound by 193.8 ps through a chain of small
-  repair buffers, which the top's timer does not see through the tile view.
-- Run 038 (commit d2533a8 and later) rebuilds the top from its clock tree with
-  a driver for each tile pin, clock nets on M6-M7, a trim stage that puts the
-  tiles 12 ps after the top's mean on a global route and sizes the reset
-  buffers up, and larger repair margins in the route stage; it had not been
-  routed when this was written (see `runs/038-top-tile-drivers.rst`).
+- Top: run 038 (scripts of commit bd0e8dc, on the tile of run 036) is the
+  latest routed top: a
+  driver for each tile pin, clock nets on M6-M7, a trim stage that sets the
+  tiles against the top's registers on a global route and sizes the reset
+  buffers up, and route-stage margins of 15 ps. Detailed routing ended with
+  no violation (69 min on 12 threads). Sign-off without DRC, the clock and SDC
+  audits and the function groups passes setup at SS (+17.7 ps), structure,
+  placement, grid, equivalence, crossings, parasitics, corners, macros, LVS,
+  power, routing, IR (VDD 1.12 %, VSS 1.44 % against 1.6 %) and every slew,
+  and misses hold by 1.9 ps (2 scan inputs at FF).
+  Run 037 before it missed setup by 6.6 ps, hold by 6.8 ps and the slew limit
+  on 2 pins.
+- Clock balance: the clock report now reads each tile at its pin's slew and
+  agrees with flat timing within 1.5 ps. The tile drivers bring adjacent
+  tiles within 5.2 ps (20.8 ps in run 037), but the routed tiles' registers
+  stand +32.4 to +37.4 ps (SS) and +15.7 to +22.4 ps (FF) after the top
+  registers' mean against 15 ps, 20 ps later than the trim's global route
+  read them; the cause is not found yet.
+- Flat timing of run 038 misses setup by 68.5 ps (a scan input into tile 4
+  under the func-mode scan budget), 31.9 ps on lookup keys into tile 0 and
+  11.9 to 20.9 ps on read data, and hold by 11.5 ps at FF (tile 7's results
+  into the resolver). The reset bound, missed by 193.8 ps in run 037, is met.
 - The top's post-route repair stage (`flow/top/eco.tcl`) is still out of the
   flow (run 023). Every miss is a row in `signoff/pending`.
 
@@ -52,11 +59,11 @@ The figures in the table come from the runs that each row names:
 | throughput | 1 lookup per cycle | 1.0 (bench_lookups_per_cycle) | bench `test=workload`, run 014 and the top's function run at 9de078e |
 | latency | at most 51 cycles | 50 (bench_latency_cycles) | same |
 | tile setup and hold, both modes, sign-off | met at SS, TT and FF | setup +7.4 ps (SS), hold +2.4 ps (FF); SIGNOFF PASS | run 036 |
-| top setup and hold, both modes, sign-off | met at SS, TT and FF | setup -6.6 ps (SS, 1 endpoint), hold -6.8 ps (FF, 43 endpoints), 2 slews at 0.340 ns | run 037, sign-off without DRC, SDC audits and function groups |
-| flat timing across the hierarchy | met at SS and FF | setup -193.8 ps (SS, reset bound into u_tile0), lookup keys into u_tile0 -19.2 ps and read data -16.6 ps (SS), hold -6.8 ps (FF) | `scripts/flat_timing.tcl` on run 037 with the tile of run 036 |
-| tile registers against the top's mean | within 15 ps at every corner | clock report +13.3 to +37.8 ps (SS), +1.8 to +24.2 ps (TT), -2.5 to +17.1 ps (FF); flat timing +12.8 to +36.2 ps (SS), -2.6 to +16.2 ps (FF) | `make top-clocks` and flat timing, run 037 |
-| adjacent tiles' key-chain registers | within 20 ps at every corner | clock report 20.8 ps (SS, u_tile1 to u_tile2); flat 19.7 ps (SS), 16.8 ps (FF) | run 037 |
-| static IR drop at the virus power | tile 0.8 %, top 1.6 % | tile 0.43 % (run 036); top VDD 0.42 %, VSS 0.39 % of the top's own cells (run 035) | runs 035, 036 |
+| top setup and hold, both modes, sign-off | met at SS, TT and FF | setup +17.7 ps (SS), hold -1.9 ps (FF, 2 endpoints), no slew over the limit | run 038, sign-off without DRC, the clock and SDC audits and the function groups |
+| flat timing across the hierarchy | met at SS and FF | setup -68.5 ps (SS func, a scan input into u_tile4), lookup keys into u_tile0 -31.9 ps, read data -11.9 to -20.9 ps (SS); hold -11.5 ps (FF) | `scripts/flat_timing.tcl` on run 038 with the tile of run 036 |
+| tile registers against the top's mean | within 15 ps at every corner | clock report +32.4 to +37.4 ps (SS), +20.4 to +26.6 ps (TT), +15.7 to +22.4 ps (FF); flat timing +30.9 to +35.6 ps (SS), +16.4 to +21.1 ps (FF) | `flow/top/clock_report.tcl` and flat timing, run 038 |
+| adjacent tiles' key-chain registers | within 20 ps at every corner | clock report 5.2 ps (TT); flat 4.7 ps (SS and FF) | run 038 |
+| static IR drop at the virus power | tile 0.8 %, top 1.6 % | tile 0.43 % (run 036); top VDD 1.12 %, VSS 1.44 %, each tile counted at the 12.68 mW of its own run (run 038) | runs 036, 038 |
 | static IR drop per tile instance at 1.25 times | 3 % per rail | worst 2.191 % (u_tile0, VSS: 11.54 mV of the top and 3.80 mV of the tile's own), with the workload's activity on every pin of both levels; IR maps in `doc/images/ir/` | `scripts/ir_drop` on the routed top of run 035 with the tile of run 036 |
 | SLVT share | at most 32 % of cells | 10.5 % (tile 12.1 %, top 0 %) | `make size-report` on the final databases of run 017 |
 | tile utilization | 58 % at the floorplan | 57.99 % of the core | run 002 |
@@ -90,6 +97,7 @@ needs Rumur (Debian package `rumur`) and is not part of CI.
 | `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks (`scripts/signoff_all.sh`), in four phases whose steps run side by side: the tile; the top flow beside the tile's sign-off run and the simulations; the top's sign-off run beside the clock report, flat timing and the top's scan simulation; IR per tile instance and the size report |
 | `make scan-sim-tile`, `make scan-sim-top` | scan shift simulation through every chain |
 | `make xcheck-tile`, `make xcheck-top` | four-state reset simulation of the control outputs |
+| `make reset-probe` | the reset edges of the top's RTL and a tile shift with both resets low, the figures of the integration notes' reset tables |
 | `make flat-timing` | flat timing across the hierarchy, SS and FF, func and shift |
 | `make top-clocks` | the tile balance of the routed top at SS, TT and FF |
 | `make ir-tiles` | static IR drop of each tile instance at 1.25 times the virus power, with IR maps |
