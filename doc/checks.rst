@@ -389,10 +389,24 @@ non-zero on anything but a pass. A run fails when:
 - a ``clk`` register has no rising clock edge;
 - a clock limit is missed or cannot be measured.
 
-Note that the SDC's port budgets refer to the register nearest the mean
-arrival of all registers. Flat, that mean includes the tile registers, while
-the top's sign-off counts only its own, so the reference moves by at most the
-15 ps above.
+The SDC's port budgets count from the register nearest the mean clock
+arrival, which ``at_mean_arrival`` of the sign-off command's SDC helper picks
+from every register that it finds. The top's sign-off, with the tiles as
+macros, finds only the top's own registers. Flat, the tiles' registers would
+outnumber them twelve to one and move the reference: in run 038 the helper
+picked ``u_tile6/t3_key[20]`` at SS, whose late arrival stood 31 ps after
+that of the top's choice (``u_write_dist/g_stage[3].data_q[81]``), so every
+port budget counted 31 ps late. The script therefore limits the helper's
+register list to the top's own registers while the SDC is read (an
+execution trace on ``source`` replaces the helper's ``latencies`` procedure
+each time the SDC sources it), and the run stops with ``FLAT TIMING ERROR``
+when no reference was chosen or a chosen reference lies inside a tile. The
+log names each reference (``port budgets of clk count from ...``); on run 038
+they were, in func mode at SS and at FF, the registers that the top's sign-off
+chose for ``clk`` and ``ring_clk``. Run without
+the limit, the same run stopped with
+``port budgets of clk count from u_tile6/t3_key[20]$_DFF_P_/CLK, inside a
+tile``.
 
 In shift mode a constant ``scan_en`` would disable the default ``CLK`` to
 ``GCLK`` arc of ``ICGx1_ASAP7_75t_R``, and the conditional arc that stays
@@ -402,24 +416,12 @@ behind a clock gate would get no rising clock edge (37,452 of the 39,980
 ``scan_en`` free. The 10 ns period then times the functional paths as well,
 which adds hold checks and no setup risk.
 
-The routed top does not exist yet, so the script has only been run on
-development inputs under ``build/flat_timing_dev/``: the netlist written from
-the placed top (``3_place.odb``), which has no clock tree, and for the top's
-parasitics either none (``SKIP_TOP_SPEF=1``, which always fails) or those that
-``estimate_parasitics -placement`` writes. The top's clock is then one
-unbuffered net, so the figures only show that the script runs. With the
-estimated top SPEF, every loaded net was annotated and the ss func run gave:
-
-============= ======== ========== ============
-Group         Check    Endpoints  WNS (ps)
-============= ======== ========== ============
-design        setup    84,191     -8835.7
-design        hold     84,191     -3773.9
-top_to_tile   setup    6,351      -8835.7
-tile_to_top   setup    1,762      -2478.0
-key_chain     setup    2,135      -2032.0
-tile_ring     setup    658        3954.5
-============= ======== ========== ============
+The script was first run on development inputs under
+``build/flat_timing_dev/``: the netlist written from the placed top
+(``3_place.odb``), with no clock tree, and the parasitics that
+``estimate_parasitics -placement`` writes, or none (``SKIP_TOP_SPEF=1``, which
+always fails). Those figures only showed that the script runs; the figures of
+routed runs are in ``runs/``.
 
 The tile SPEF with one loaded net removed (``*D_NET *5000``) fails the run on
 unannotated nets, and ``make flat-timing`` fails with ``FLAT TIMING ERROR``

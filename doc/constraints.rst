@@ -132,10 +132,11 @@ whole tree of the top, about 620 ps at SS, and not only on the tile's own
 240 ps. Flat timing of the routed run 017 measured the cost at the tile pins:
 with 530 ps, the read data missed setup at SS by 35.6 to 50.9 ps in tiles 0
 to 6, and with -15 ps it held at FF by -4.3 to 19.2 ps (tile 7, whose clock
-was 56 ps late, is left out). Flat timing counts these ports from a register
-near the mean of all registers, which the tiles' registers dominate, while
-the top's sign-off counts them from the top's own registers, about 10 to
-25 ps earlier in that run. A budget of 595 ps and -30 ps, the whole flat miss
+was 56 ps late, is left out). Flat timing then counted these ports from a
+register near the mean of all registers, which the tiles' registers dominate,
+while the top's sign-off counts them from the top's own registers, about 10
+to 25 ps earlier in that run; since run 038 it counts them from the top's own
+registers as well (checks document, Flat timing). A budget of 595 ps and -30 ps, the whole flat miss
 with margin, left the tile 79 ps short of setup after its clock tree (run
 024), since hold repair against -30 ps filled the window. The tile takes
 560 ps and -22 ps (run 026), and the rest stays with the top's clock balance

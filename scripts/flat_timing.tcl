@@ -112,10 +112,50 @@ foreach driver [lrange [concat $unannotated $partial] 0 9] {
   say "  $driver"
 }
 
-# constraints of the mode, with the tree's own latency
+# Constraints of the mode, with the tree's own latency. The SDC counts the block's
+# port budgets from the register nearest the mean clock arrival (at_mean_arrival
+# of the sign-off's SDC helper). The block's own timing, with the tiles as
+# macros, takes that mean over the top's registers; in the flat netlist the
+# helper would take it over the tiles' registers too, which outnumber the top's
+# twelve to one and sat 31 ps later at SS in run 038. So each time the SDC
+# sources the helper, its register list is limited to the top's, and the chosen
+# reference registers are checked to be the top's.
+proc top_registers_only {command code result op} {
+  if {![string match *signoff/sdc.tcl* $command]} {
+    return
+  }
+  if {[info commands ::clock_arrival::every_latency] ne ""} {
+    rename ::clock_arrival::every_latency {}
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::every_latency
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [every_latency $skip] {
+      dict for {pin corners} $pins {
+        if {[lindex [split [sta::get_full_name $pin] /] 0] ni $::tiles} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+}
+trace add execution source leave top_registers_only
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+trace remove execution source leave top_registers_only
 set_propagated_clock [all_clocks]
+set references [lsort [array names ::clock_arrival::chosen]]
+if {![llength $references]} {
+  stop "the SDC chose no reference register for the port budgets"
+}
+foreach key $references {
+  lassign [split $key ,] clock pin
+  if {[lindex [split $pin /] 0] in $tiles} {
+    stop "port budgets of $clock count from $pin, inside a tile"
+  }
+  say "port budgets of $clock count from $pin"
+}
 
 # OpenSTA passes no rising edge through a clock gate whose test enable is held at
 # 1, so shift mode runs with scan_en free. Its 10 ns period then also times the

@@ -47,10 +47,13 @@ The figures in the table come from the runs that each row names:
   stand +32.4 to +37.4 ps (SS) and +15.7 to +22.4 ps (FF) after the top
   registers' mean against 15 ps, 20 ps later than the trim's global route
   read them; the cause is not found yet.
-- Flat timing of run 038 misses setup by 68.5 ps (a scan input into tile 4
-  under the func-mode scan budget), 31.9 ps on lookup keys into tile 0 and
-  11.9 to 20.9 ps on read data, and hold by 11.5 ps at FF (tile 7's results
-  into the resolver). The reset bound, missed by 193.8 ps in run 037, is met.
+- Flat timing of run 038, with the port budgets counted from the top's own
+  registers as the top's sign-off counts them (the check had counted them
+  from a tile register, 31 ps later at SS), misses setup by 37.5 ps (a scan
+  input into tile 4 under the func-mode scan budget) and 0.8 ps (a lookup key
+  into tile 0), and hold at FF by 12.4 ps on read data into every tile,
+  6.3 ps on lookup keys into tile 0 and 11.5 ps on tile 7's results into the
+  resolver. The reset bound, missed by 193.8 ps in run 037, is met.
 - The top's post-route repair stage (`flow/top/eco.tcl`) is still out of the
   flow (run 023). Every miss is a row in `signoff/pending`.
 
@@ -60,7 +63,7 @@ The figures in the table come from the runs that each row names:
 | latency | at most 51 cycles | 50 (bench_latency_cycles) | same |
 | tile setup and hold, both modes, sign-off | met at SS, TT and FF | setup +7.4 ps (SS), hold +2.4 ps (FF); SIGNOFF PASS | run 036 |
 | top setup and hold, both modes, sign-off | met at SS, TT and FF | setup +17.7 ps (SS), hold -1.9 ps (FF, 2 endpoints), no slew over the limit | run 038, sign-off without DRC, the clock and SDC audits and the function groups |
-| flat timing across the hierarchy | met at SS and FF | setup -68.5 ps (SS func, a scan input into u_tile4), lookup keys into u_tile0 -31.9 ps, read data -11.9 to -20.9 ps (SS); hold -11.5 ps (FF) | `scripts/flat_timing.tcl` on run 038 with the tile of run 036 |
+| flat timing across the hierarchy | met at SS and FF | setup -37.5 ps (SS func, a scan input into u_tile4), -0.8 ps (a lookup key into u_tile0); hold -12.4 ps (FF func, read data into the tiles), -14.1 ps (FF shift) | `scripts/flat_timing.tcl` with the top's reference registers, on run 038 with the tile of run 036 |
 | tile registers against the top's mean | within 15 ps at every corner | clock report +32.4 to +37.4 ps (SS), +20.4 to +26.6 ps (TT), +15.7 to +22.4 ps (FF); flat timing +30.9 to +35.6 ps (SS), +16.4 to +21.1 ps (FF) | `flow/top/clock_report.tcl` and flat timing, run 038 |
 | adjacent tiles' key-chain registers | within 20 ps at every corner | clock report 5.2 ps (TT); flat 4.7 ps (SS and FF) | run 038 |
 | static IR drop at the virus power | tile 0.8 %, top 1.6 % | tile 0.43 % (run 036); top VDD 1.12 %, VSS 1.44 %, each tile counted at the 12.68 mW of its own run (run 038) | runs 036, 038 |
