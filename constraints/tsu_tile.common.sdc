@@ -15,11 +15,13 @@ source /opt/signoff/sdc.tcl
 set clk_edge [at_mean_arrival clk]
 set ring_edge [at_mean_arrival ring_clk]
 
-# key chain
+# Key chain. The hold budgets carry the variation of the top's tree on the
+# far side of each path, which flat timing read and the tile alone does not
+# see (derivation in the constraints document, hold budgets from flat timing).
 set_input_delay {*}$clk_edge -max 445 [get_ports kin_*]
-set_input_delay {*}$clk_edge -min -15 [get_ports kin_*]
+set_input_delay {*}$clk_edge -min -40 [get_ports kin_*]
 set_output_delay {*}$clk_edge -max 474 [get_ports kout_*]
-set_output_delay {*}$clk_edge -min -5 [get_ports kout_*]
+set_output_delay {*}$clk_edge -min -30 [get_ports kout_*]
 
 # Stage memory. Read data counts from a register beside the top's mean at the
 # top, with no common clock path to the tile register that takes it, so the

@@ -108,8 +108,8 @@ Ports                            Dir    Clock    Max (ps) Min (ps) Derivation
 ================================ ====== ======== ======== ======== ===============================
 mem_rd_data                      in     clk      560      -22      measured at the top, see below
 mem_rd_en, mem_rd_addr, mem_wr_* out    clk      400      -15      355 + A + S, and 0 - S
-kin_*                            in     clk      445      -15      tile 0: 400 + A + S, and 0 - S
-kout_*                           out    clk      474      -5       889 - (445 - K - C), and 15 - K
+kin_*                            in     clk      445      -40      tile 0: 400 + A + S; hold below
+kout_*                           out    clk      474      -30      889 - (445 - K - C); hold below
 wr_*                             in     clk      445      -15      half a cycle, and 0 - S
 seg_id                           in     clk      222      0        a quarter cycle
 ring_in_*                        in     ring_clk 2500     -15      half the ring period
@@ -147,13 +147,47 @@ checked after each routed run.
 The outputs are derived as the inputs were before. Flat timing of run 017
 gave them at least 134 ps of setup and 32 ps of hold slack.
 
+Hold budgets from flat timing (run 039). With the port budgets counted from
+the top's own registers, flat timing of the routed top of run 038 with the
+tile of run 036 read three hold paths short of what the tile alone had read
+against its budgets, at FF:
+
+=========================== ================= ============ ============ ======
+Paths                       Tile alone, worst Flat, worst  Difference   Budget
+=========================== ================= ============ ============ ======
+lkup_* into u_tile0's kin_* +15.1 ps at -15   -6.3 ps      21.4 ps      -40
+mem_rd_data into the tiles  +9.6 ps at -22    -12.4 ps     22.0 ps      -22
+u_tile7's kout_* into the   +10.8 ps at -5    -11.5 ps     22.3 ps      -30
+resolver
+=========================== ================= ============ ============ ======
+
+The difference is the variation of the top's tree on the far side of each
+path (the reference register or the resolver's registers), which the tile
+alone does not see. Each ps of hold delay costs about three of setup at SS
+in the kit's delay cells, so a bit's window is its setup slack at SS plus
+three times its hold slack above the 10 ps margin at FF (tile of run 036,
+sign-off's timing). ``kin_*`` and ``kout_*`` take the difference whole, with
+a few ps to spare: every ``kin_*`` bit's window was at least 171 ps, and
+``kout_*`` had at least 222 ps of setup. ``mem_rd_data`` keeps -22 ps: its narrowest bit (``mem_rd_data[283]``, 51 ps
+of setup and 13 ps of hold) had about 60 ps of window, and at -35 ps the route
+stage's setup and hold repairs undid each other's cells on the read-data inputs
+and had not ended after 40 to 50 minutes in two attempts (run 039). The read
+data's 22 ps are the top's to close: its tiles stood 16 to 21 ps after the top
+registers' mean at FF in run 038, and a tile clocked earlier against the mean
+gives its read-data inputs that much more hold. The tile's flow steps its hold
+cells down to what each path needs (``flow/scripts/hold_trim.tcl``), since its
+hold repair had given ``kin_key[35]`` 70 ps of hold at FF against a 10 ps
+margin, at the cost of about 200 ps of setup at SS; a wider budget without
+that step filled the read-data window in run 024.
+
 Key chain. Tile 0 takes ``lkup_*`` at 400 ps through the top input buffers,
 which gives 445 ps. Every other tile takes the previous tile's ``kout_*``
 across a channel. For that hop to fit the same 445 ps, with the launching tile
 up to K late and the channel wire C, ``kout_*`` must be valid 415 ps after its
 own edge, so its output delay is 474 ps. For hold, ``kout_*`` must change no
-earlier than 5 ps after its edge, which with K gives the -15 ps that ``kin_*``
-already carries for tile 0.
+earlier than 30 ps after its edge (see the hold budgets above), so the next
+tile's ``kin_*`` sees it change no earlier than 10 ps after its own edge with
+K, inside the -40 ps that ``kin_*`` carries for tile 0.
 
 Write distribution. The top's write-distribution stage registers drive ``wr_*``
 along the north strip into the tile's north-edge input registers. The cycle is

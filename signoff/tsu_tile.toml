@@ -17,11 +17,11 @@ sdc = ["constraints/tsu_tile.shift.sdc"]
 
 [[timing.port]]
 name = "kin_*"
-input_ns = [-0.015, 0.445]
+input_ns = [-0.04, 0.445]
 
 [[timing.port]]
 name = "kout_*"
-output_ns = [-0.005, 0.474]
+output_ns = [-0.03, 0.474]
 
 [[timing.port]]
 name = "mem_rd_data*"

@@ -34,6 +34,8 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+source $::env(FLOW_SCRIPTS)/hold_trim.tcl
+trim_hold_cells $::env(HOLD_MARGIN) $::env(HOLD_TRIM_SETUP)
 
 detailed_placement
 optimize_mirroring

@@ -15,6 +15,10 @@ read_constraints
 set ::env(STAGE_NAME) 5_1_global_route
 source $::env(FLOW_SCRIPTS)/report_corners.tcl
 
+# The hold cells are stepped down in the tree stage only (flow/scripts/hold_trim.tcl):
+# after a cell swap on global-route parasitics, the next estimate or repair here
+# stops with EST-0104 (inconsistent parasitics state, run 039).
+
 # repair against global-route parasitics, in the order of the tree stage
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

@@ -51,6 +51,8 @@ TILE_SETUP_MARGIN := 20
 TILE_HOLD_MARGIN := 10
 TILE_HOLD_BUFFER_PERCENT := 50
 TILE_HOLD_CELL := BUFx2_ASAP7_75t_R
+# hold cells on paths with less setup slack than this (ps) are stepped down
+TILE_HOLD_TRIM_SETUP := 200
 
 # routing
 TILE_LAYER_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2
@@ -167,17 +169,18 @@ $(TILE_PLACED_ODB): $(TILE_BUILD)/3_3_detail_place.inputs
 		$(TILE_OPENROAD) flow/scripts/detail_place.tcl 2>&1 | tee $(TILE_BUILD)/logs/3_3_detail_place.log
 
 # clock trees, then repair at both corners
-$(TILE_BUILD)/4_cts.inputs: flow/scripts/cts.tcl flow/scripts/corner_setup.tcl flow/scripts/wire_rc.tcl flow/scripts/report_corners.tcl \
+$(TILE_BUILD)/4_cts.inputs: flow/scripts/cts.tcl flow/scripts/hold_trim.tcl flow/scripts/corner_setup.tcl flow/scripts/wire_rc.tcl flow/scripts/report_corners.tcl \
 		constraints/tsu_tile.func.sdc constraints/tsu_tile.common.sdc $(TILE_PLACED_ODB) FORCE
 	$(call tile_inputs,$(TILE_CTS_BUFFER) $(TILE_CTS_CLUSTER_SIZE) $(TILE_CTS_CLUSTER_DIAMETER) \
-		$(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN) $(TILE_HOLD_BUFFER_PERCENT) $(TILE_SLEW_MARGIN) $(TILE_CAP_MARGIN))
+		$(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN) $(TILE_HOLD_BUFFER_PERCENT) $(TILE_SLEW_MARGIN) $(TILE_CAP_MARGIN) \
+		$(TILE_HOLD_TRIM_SETUP))
 
 $(TILE_CTS_ODB): $(TILE_BUILD)/4_cts.inputs
 	$(TILE_ENV) STAGE_INPUT=$(TILE_PLACED_ODB) STAGE_OUTPUT=$@ STAGE_NAME=4_cts CLOCK_TREE_BUILT=0 \
 		CTS_BUFFER=$(TILE_CTS_BUFFER) CTS_CLUSTER_SIZE=$(TILE_CTS_CLUSTER_SIZE) \
 		CTS_CLUSTER_DIAMETER=$(TILE_CTS_CLUSTER_DIAMETER) SETUP_MARGIN=$(TILE_SETUP_MARGIN) \
 		HOLD_MARGIN=$(TILE_HOLD_MARGIN) HOLD_BUFFER_PERCENT=$(TILE_HOLD_BUFFER_PERCENT) \
-		$(TILE_OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(TILE_BUILD)/logs/4_cts.log
+		HOLD_TRIM_SETUP=$(TILE_HOLD_TRIM_SETUP) $(TILE_OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(TILE_BUILD)/logs/4_cts.log
 
 # global route, repair and fill
 $(TILE_BUILD)/5_1_grt.inputs: flow/scripts/route.tcl flow/scripts/corner_setup.tcl flow/scripts/wire_rc.tcl flow/scripts/report_corners.tcl \
