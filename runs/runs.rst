@@ -371,3 +371,14 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
      - 0
      - n/a
      - adjacent tiles within 5.2 ps and the clock report within 1.5 ps of flat timing, but the routed tiles stand +32.4 to +37.4 ps after the top's mean at SS; no slew over the limit; see the record
+   * - 039
+     - tsu_tile
+     - this record's commit
+     - make tile-handoff from synthesis with the hold budgets of flat timing (kin -40, kout -30 ps) and hold cells stepped down in the tree stage; six attempts, the last in progress
+     - +4.5 (global route)
+     - 0
+     - +1.8 (global route, FF)
+     - n/a
+     - n/a
+     - n/a
+     - read data at -35 ps did not converge; a cell swap on global-route parasitics stops the route stage with EST-0104; see the record

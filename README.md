@@ -28,7 +28,14 @@ The figures in the table come from the runs that each row names:
 - Tile: **SIGNOFF PASS** in run 036 (scripts of commit 22efc10, recorded in
   `runs/signoff.csv`): setup +7.4 ps, hold +2.4 ps, no slew over the limit,
   IR 0.43 %, DRC, LVS, equivalence, gate-level simulation, coverage and
-  mutants pass.
+  mutants pass. The tile's flow has changed since: its `kin_*` and `kout_*`
+  hold budgets now come from flat timing (-40 and -30 ps, the constraints
+  document's hold budgets), and the tree stage steps its hold cells down to
+  what each path needs (`flow/scripts/hold_trim.tcl`). Run 039 with these
+  scripts reached the global route (setup +4.5 ps at SS, hold +1.8 ps at FF)
+  and has not been routed or signed off yet; until it is, the tile at the
+  current commit is not signed off, and the top and flat timing figures below
+  rest on the tile of run 036.
 - Top: run 038 (scripts of commit bd0e8dc, on the tile of run 036) is the
   latest routed top: a
   driver for each tile pin, clock nets on M6-M7, a trim stage that sets the
