@@ -47,7 +47,10 @@ Attempt mem_rd_data   Hold cells stepped down                         Result
                                                                       stage stopped with EST-0104 at its
                                                                       first repair_design after the trim
                                                                       (59 cells)
-6       -22 ps        tree stage only                                 in progress at commit of this record
+6       -22 ps        tree stage only                                 route stage ended on the global routes
+                                                                      at setup +20.6 ps (SS), hold +2.0 ps
+                                                                      (FF), 20,318 cells; detailed routing
+                                                                      in progress at this record's commit
 ======= ============= =============================================== =====================================
 
 Attempt 5's log::
@@ -66,5 +69,14 @@ parasitics. Read data keeps -22 ps, and what flat timing misses on it is the
 top's clock to close (tiles 16 to 21 ps after the top registers' mean at FF in
 run 038).
 
-Open: attempt 6 has not reached detailed routing at this record's commit; its
-sign-off, and flat timing with it, are still to run.
+Attempt 6's route stage, after its three repair rounds::
+
+  5_7: setup 20.6 ps, hold 2.0 ps
+  5_2_repair: slow: setup 20.6 ps, tns 0.0 ps, hold 12.9 ps, tns 0.0 ps
+  5_2_repair: fast: setup 145.2 ps, tns 0.0 ps, hold 2.0 ps, tns 0.0 ps
+
+These are run 036's global-route figures within 0.9 ps (+20.6 ps, +2.9 ps),
+under hold budgets 25 ps wider on the key chain.
+
+Open: attempt 6's detailed route, post-route stage, sign-off and flat timing
+with it are still to run.

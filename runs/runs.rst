@@ -374,10 +374,10 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
    * - 039
      - tsu_tile
      - this record's commit
-     - make tile-handoff from synthesis with the hold budgets of flat timing (kin -40, kout -30 ps) and hold cells stepped down in the tree stage; six attempts, the last in progress
-     - +4.5 (global route)
+     - make tile-handoff from synthesis with the hold budgets of flat timing (kin -40, kout -30 ps) and hold cells stepped down in the tree stage; six attempts, the last through the route stage
+     - +20.6 (global route)
      - 0
-     - +1.8 (global route, FF)
+     - +2.0 (global route, FF)
      - n/a
      - n/a
      - n/a

@@ -32,8 +32,9 @@ The figures in the table come from the runs that each row names:
   hold budgets now come from flat timing (-40 and -30 ps, the constraints
   document's hold budgets), and the tree stage steps its hold cells down to
   what each path needs (`flow/scripts/hold_trim.tcl`). Run 039 with these
-  scripts reached the global route (setup +4.5 ps at SS, hold +1.8 ps at FF)
-  and has not been routed or signed off yet; until it is, the tile at the
+  scripts ended its route stage on the global routes at setup +20.6 ps (SS)
+  and hold +2.0 ps (FF), as run 036 did, and has not been routed or signed
+  off yet; until it is, the tile at the
   current commit is not signed off, and the top and flat timing figures below
   rest on the tile of run 036.
 - Top: run 038 (scripts of commit bd0e8dc, on the tile of run 036) is the
