@@ -7,6 +7,9 @@ SHELL := /bin/bash
 BUILD := build
 THREADS ?= 8
 SIGNOFF_CORES ?= 4
+# extra options of the whole sign-off runs, for example --release (make signoff
+# SIGNOFF_FLAGS=--release runs both levels against the release bars)
+SIGNOFF_FLAGS ?=
 
 include flow/tile/tile.mk
 -include flow/top/top.mk
@@ -60,11 +63,11 @@ top: top-final top-handoff
 
 # whole sign-off runs, the tile's first, since the top's levels check reads it
 signoff-tile: tile-handoff
-	signoff run signoff/tsu_tile.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/tsu_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # the tile's run must come first, since the top's levels check reads it
 signoff-top: top-final
-	signoff run signoff/tsu_top.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/tsu_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff:
 	bash scripts/signoff_all.sh
