@@ -150,11 +150,185 @@ foreach chain $chains tile $tiles index [lsearch -all $tiles *] {
 }
 hold_clock_trees
 
+# Paths across the tile pins, against flat timing. This stage times a tile by
+# its view, whose arcs carry the tile's clock tree undivided; flat timing
+# derates that tree as well, with no common-path credit against the top's
+# reference register. Bit by bit on run 040, flat timing read the read-data
+# inputs 22.5 to 32.2 ps worse in setup at SS and 10.2 to 14.6 ps worse in
+# hold at FF than this stage, and lkup_valid into u_tile0 more than 34 ps
+# worse in setup (run 041). Flat setup missed on 555 read-data bits and
+# lkup_valid, 536 of them behind a top hold buffer that the route stage had
+# put in while the tiles stood 14 to 34 ps later. On a path into a tile with
+# less than TOP_ECO_FLAT_SETUP of setup here, worst first, such a hold buffer
+# is taken out where the path keeps TOP_ECO_TILE_HOLD_FLOOR of hold at FF
+# without it (the buffer's delay read off its pins' early arrivals), a hold
+# buffer that stays takes the low Vt where the floor holds, and the input
+# buffer the size that gives the most setup within the floor.
+proc tile_input_behind {inst} {
+  set nets [list [[$inst findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        continue
+      } elseif {[$master isBlock]} {
+        return 1
+      } elseif {[string match BUF* [$master getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
+set candidates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^hold\d+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]] \
+      && [tile_input_behind $inst]} {
+    lappend candidates [list [get_property [get_pins [$inst getName]/Y] slack_max] [$inst getName]]
+  }
+}
+set removed 0
+foreach entry [lsort -real -index 0 $candidates] {
+  set name [lindex $entry 1]
+  set out [get_pins $name/Y]
+  set setup [get_property $out slack_max]
+  set delay [expr {[get_property $out arrival_min_fall] - [get_property [get_pins $name/A] arrival_min_fall]}]
+  if {$setup >= $::env(TOP_ECO_FLAT_SETUP) || [get_property $out slack_min] - $delay < $::env(TOP_ECO_TILE_HOLD_FLOOR)} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  $inst setDoNotTouch 0
+  $input setDoNotTouch 0
+  $output setDoNotTouch 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "6_3_eco: $removed of [llength $candidates] hold buffers in front of tile input pins taken out"
+
+set swapped 0
+foreach entry $candidates {
+  set inst [$block findInst [lindex $entry 1]]
+  if {$inst eq "NULL" || ![regsub {_R$} [set master [[$inst getMaster] getName]] _L faster]} {
+    continue
+  }
+  set out [get_pins [$inst getName]/Y]
+  if {[get_property $out slack_max] >= $::env(TOP_ECO_FLAT_SETUP)} {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $faster]
+  if {[get_property $out slack_min] < $::env(TOP_ECO_TILE_HOLD_FLOOR)} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  } else {
+    incr swapped
+  }
+}
+puts "6_3_eco: $swapped hold buffers in front of tile input pins on the low Vt"
+
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^input\d+$} $name] || ![tile_input_behind $inst]} {
+    continue
+  }
+  set out [get_pins $name/Y]
+  if {[get_property $out slack_max] >= $::env(TOP_ECO_FLAT_SETUP)} {
+    continue
+  }
+  set kept [$inst getMaster]
+  set best [list [get_property $out slack_max] $kept]
+  $inst setDoNotTouch 0
+  foreach size $::env(TOP_ECO_INPUT_SIZES) {
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    set setup [get_property $out slack_max]
+    if {$setup > [lindex $best 0] && [get_property $out slack_min] >= $::env(TOP_ECO_TILE_HOLD_FLOOR)} {
+      set best [list $setup [$inst getMaster]]
+    }
+  }
+  $inst swapMaster [lindex $best 1]
+  if {[lindex $best 1] ne $kept} {
+    incr resized
+  }
+}
+puts "6_3_eco: $resized input buffers in front of tile input pins resized"
+
+# The same comparison read the tiles' results into the top's registers 18 ps
+# worse in hold at FF than this stage (u_tile7 into the resolver, -8.1 against
+# +9.9 ps). The top's registers that a tile output feeds get TOP_ECO_FLAT_HOLD
+# more hold uncertainty for the hold repair below; the sign-off SDC is not
+# changed.
+set nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+}
+set seen [dict create]
+set fed_names [dict create]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+      dict set fed_names [string map {\\ {}} [$inst getName]] 1
+    } else {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+}
+set tile_fed {}
+foreach pin [all_registers -clock_pins] {
+  if {[dict exists $fed_names [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]} {
+    lappend tile_fed $pin
+  }
+}
+if {[llength $tile_fed] != [dict size $fed_names]} {
+  puts "6_3_eco: [dict size $fed_names] registers behind tile outputs, [llength $tile_fed] of them with a clock pin of a register"
+}
+# A pin's uncertainty replaces its clock's, setup and hold alike, so both are
+# set: the SDC's own values, and the hold one raised.
+set sdc [read [set file [open [file join [file dirname $::env(TOP_SDC)] tsu_top.common.sdc]]]]
+close $file
+foreach kind {setup hold} {
+  if {![regexp "set_clock_uncertainty -$kind (\\S+) \\\[all_clocks\\\]" $sdc -> uncertainty($kind)]} {
+    error "no $kind uncertainty in tsu_top.common.sdc"
+  }
+}
+set_clock_uncertainty -setup $uncertainty(setup) $tile_fed
+set_clock_uncertainty -hold [expr {$uncertainty(hold) + $::env(TOP_ECO_FLAT_HOLD)}] $tile_fed
+puts [format "6_3_eco: %d top registers behind tile outputs, hold uncertainty %s + %s ps" \
+  [llength $tile_fed] $uncertainty(hold) $::env(TOP_ECO_FLAT_HOLD)]
+
 # slews, setup and hold on the routed wires
 repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -setup_margin $::env(TOP_ECO_SETUP_MARGIN) \
   -max_buffer_percent 5
+unset_clock_uncertainty -setup -hold $tile_fed
 join_regions
 legalize_changes
 

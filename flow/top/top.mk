@@ -54,6 +54,18 @@ TOP_ECO_CLOCK_TARGET := 7
 TOP_ECO_SETUP_MARGIN := 10
 TOP_ECO_HOLD_MARGIN := 10
 TOP_ECO_SLEW_MARGIN := 10
+# Paths across the tile pins, which flat timing reads worse than the tile views
+# (run 041): on the way into a tile, a path with less than TOP_ECO_FLAT_SETUP
+# of setup at SS loses its top hold buffers, or takes the low Vt for them and a
+# larger input buffer, while it keeps TOP_ECO_TILE_HOLD_FLOOR of hold at FF.
+# Flat timing read the read-data bits up to 32.2 ps worse in setup and 14.6 ps
+# worse in hold, and lkup_valid (33.4 ps here) below zero. The top's registers
+# behind a tile output are repaired with TOP_ECO_FLAT_HOLD more hold
+# uncertainty (flat timing read u_tile7's results 18 ps worse in hold).
+TOP_ECO_FLAT_SETUP := 34
+TOP_ECO_TILE_HOLD_FLOOR := 16
+TOP_ECO_FLAT_HOLD := 15
+TOP_ECO_INPUT_SIZES := BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 
 # routing, clock nets on the two lowest-resistance layers
 TOP_CLOCK_LAYERS := M6-M7
@@ -229,15 +241,19 @@ $(TOP_NAMES_ODB): $(TOP_BUILD)/names.stamp
 # post-route repair with an incremental route of what it touched, which must end
 # without a violation
 $(TOP_BUILD)/eco.stamp: $(TOP_NAMES_ODB) flow/top/eco.tcl flow/scripts/eco_route.tcl flow/top/balance.tcl flow/top/tile_clock.tcl \
-    flow/top/corners.tcl flow/top/wire_rc.tcl flow/top/timing.tcl $(TILE_VIEWS)/tsu_tile_ss.insertion top-force
+    flow/top/corners.tcl flow/top/wire_rc.tcl flow/top/timing.tcl $(TILE_VIEWS)/tsu_tile_ss.insertion \
+    $(TOP_SDC) constraints/tsu_top.common.sdc top-force
 	$(call top_stamp,$(TOP_ROUTE_THREADS) $(TOP_ECO_CLOCK_TARGET) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) \
-	  $(TOP_ECO_SLEW_MARGIN) $(TOP_TRIM_SIZES) $(TOP_ECO_FILL_CELLS))
+	  $(TOP_ECO_SLEW_MARGIN) $(TOP_TRIM_SIZES) $(TOP_ECO_FILL_CELLS) $(TOP_ECO_FLAT_SETUP) $(TOP_ECO_TILE_HOLD_FLOOR) \
+	  $(TOP_ECO_FLAT_HOLD) $(TOP_ECO_INPUT_SIZES))
 
 $(TOP_FINAL_ODB) $(TOP_BUILD)/6_final.def &: $(TOP_BUILD)/eco.stamp
 	$(call top_openroad,eco,TOP_IN=$(TOP_NAMES_ODB) TOP_OUT=$(TOP_FINAL_ODB) TOP_ECO_CLOCK_TARGET=$(TOP_ECO_CLOCK_TARGET) \
 	  TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_TRIM_SIZES='$(TOP_TRIM_SIZES)' \
-	  TOP_ECO_FILL_CELLS='$(TOP_ECO_FILL_CELLS)',$(TOP_ROUTE_THREADS))
+	  TOP_ECO_FILL_CELLS='$(TOP_ECO_FILL_CELLS)' TOP_ECO_FLAT_SETUP=$(TOP_ECO_FLAT_SETUP) \
+	  TOP_ECO_TILE_HOLD_FLOOR=$(TOP_ECO_TILE_HOLD_FLOOR) TOP_ECO_FLAT_HOLD=$(TOP_ECO_FLAT_HOLD) \
+	  TOP_ECO_INPUT_SIZES='$(TOP_ECO_INPUT_SIZES)',$(TOP_ROUTE_THREADS))
 	grep -q 'Number of violations = 0\.$$\|6_3_eco: nothing to route' $(TOP_BUILD)/logs/eco.log
 
 top-route: $(TOP_FINAL_ODB)
