@@ -241,38 +241,38 @@ database.
 Results
 ~~~~~~~
 
-The figures below come from the routed top of run 040, the routed tile of
-run 039 and the activity files that the sign-off runs of both (run 039 and
-run 040) wrote, in 333 s on 4 threads (``make ir-tiles`` with
-``IR_TILE_ACTIVITY`` and ``IR_TOP_ACTIVITY`` set to those runs' files).
-Every pin of both levels carried the workload's activity (67,984 of the
-tile, 76,715 of the top's own cells). The tile drew 12.76 mW at 1.0 times and
-the top's own cells 11.53 mW. The tile's own worst drop was 3.77 mV on VDD
-and 3.84 mV on VSS. Every row passed.
+The figures below come from the release run (run 041): its routed top and
+tile and the activity files that both levels' sign-off runs of the same run
+wrote, in 378 s on 4 threads (``make ir-tiles`` as a step of ``make
+signoff``). Every pin of both levels carried the workload's activity (67,984
+of the tile, 75,559 of the top's own cells). The tile drew 12.76 mW at 1.0
+times and the top's own cells 11.23 mW. The tile's own worst drop was
+3.77 mV on VDD and 3.84 mV on VSS. Every row passed.
 
 ========= ======== ======== ======== ======== ======== ========
 Instance  VDD top  VDD sum  VDD sum  VSS top  VSS sum  VSS sum
           (mV)     (mV)     (%)      (mV)     (mV)     (%)
 ========= ======== ======== ======== ======== ======== ========
-u_tile0   5.33     9.10     1.299    11.72    15.56    2.222
-u_tile1   5.54     9.31     1.331    7.93     11.77    1.682
-u_tile2   6.02     9.79     1.398    10.03    13.87    1.981
-u_tile3   5.02     8.79     1.256    8.40     12.24    1.749
+u_tile0   5.31     9.08     1.297    11.66    15.50    2.214
+u_tile1   5.53     9.30     1.329    7.90     11.74    1.677
+u_tile2   6.01     9.78     1.398    10.02    13.86    1.981
+u_tile3   5.01     8.78     1.255    8.39     12.23    1.748
 u_tile4   7.89     11.66    1.666    9.01     12.85    1.836
-u_tile5   6.98     10.75    1.535    8.88     12.72    1.817
-u_tile6   8.49     12.26    1.752    6.36     10.20    1.457
-u_tile7   9.12     12.89    1.842    8.08     11.92    1.703
+u_tile5   6.97     10.74    1.535    8.88     12.72    1.817
+u_tile6   8.49     12.26    1.751    6.35     10.19    1.456
+u_tile7   9.12     12.89    1.841    8.08     11.92    1.703
 tsu_top   n/a      9.12     1.303    n/a      11.70    1.671
 ========= ======== ======== ======== ======== ======== ========
 
-Run 035's top with run 036's tile gave a worst row of 2.191 % (u_tile0, VSS).
+Run 040 (the same top with the post-route stage before c3e9606) gave a worst row
+of 2.222 % (u_tile0, VSS). Run 035's top with run 036's tile gave a worst row of 2.191 % (u_tile0, VSS).
 Run 021 (the routed top of run 017, before the grid of run 022) gave a worst
 row of 2.728 % (u_tile0, VSS).
 
 The worst node of the top's grid on each rail is a tile's pin node (u_tile7 on
 VDD, u_tile0 on VSS). The tsu_top row gives the worst drop as PDNSim reports
 it, rounded to three digits. The maps below were written by
-``scripts/ir_drop`` on the routed top of run 040 (PDNSim's IR heat map, saved by ``save_image``
+``scripts/ir_drop`` on the routed top of run 041 (PDNSim's IR heat map, saved by ``save_image``
 in the grid session under ``xvfb-run``) and are committed as generated. Each
 is drawn at 1.25 times the workload power on its own scale.
 

@@ -124,13 +124,14 @@ planned and have no record in ``runs/``.
        budgets carry the rest, so hold is repaired inside the tile.
      - Tile hold repair against the -15 ps input budgets after the clock
        tree: run 003 (FF hold +7.9 ps at placement RC). On the routed top of
-       run 040 (tile of run 039), whose post-route stage sets each tile on
-       extracted parasitics, the clock report puts the tile registers -0.0
-       to +13.2 ps (SS), -6.7 to +4.4 ps (TT) and -7.7 to +3.0 ps (FF) from
-       the top registers' mean, and flat timing -7.4 to +12.7 ps. Met. The
-       top's sign-off meets hold in both modes; flat timing misses setup on
-       read data into the tiles by up to 18.1 ps (SS) and hold on tile 7's
-       results into the resolver by 8.1 ps (FF), listed in
+       the release run (run 041, commit c3e9606, tile built in the same
+       run), whose post-route stage sets each tile on extracted parasitics,
+       the clock report puts the tile registers +0.0 to +13.3 ps (SS), -6.6
+       to +4.3 ps (TT) and -7.6 to +3.0 ps (FF) from the top registers'
+       mean, and flat timing -7.4 to +12.7 ps. Met. The top's sign-off
+       meets hold in both modes, and flat timing meets hold at FF in func
+       (+1.6 ps) and shift (+2.7 ps); flat setup misses by 1.0 ps on one
+       endpoint (``lkup_valid`` into ``u_tile0``), listed in
        ``signoff/pending``.
    * - 11
      - A clock trunk tapped along the row cannot hold 20 ps between tile 0
@@ -139,14 +140,14 @@ planned and have no record in ``runs/``.
      - minor
      - Equal-length binary tree from the middle of the row. 20 ps between
        adjacent tiles.
-     - Top clock report on the routed top of run 040 at SS, TT and FF: at
-       most 13.2 ps between adjacent tiles, with each tile read at its clock
-       pin plus the tile's own insertion delay at that pin's slew, from its
-       view. Flat timing of the same top: at most 12.5 ps (SS) and 9.6 ps
-       (FF) between the key-chain registers of adjacent tiles. Met. The
-       routed tree put the pairs of tiles up to 20 ps apart on extraction,
-       and the post-route stage, which sets each tile near the top's mean,
-       brought that to 13.2 ps.
+     - Top clock report on the routed top of the release run (run 041) at
+       SS, TT and FF: at most 13.2 ps between adjacent tiles, with each tile
+       read at its clock pin plus the tile's own insertion delay at that
+       pin's slew, from its view. Flat timing of the same top: at most
+       12.5 ps (SS) and 9.6 ps (FF) between the key-chain registers of
+       adjacent tiles. Met. The routed tree put the pairs of tiles up to
+       20 ps apart on extraction, and the post-route stage, which sets each
+       tile near the top's mean, brought that to 13.2 ps (run 040).
    * - 12
      - A replacement moves a key from tile 0 to tile 7, and a delete of the
        new copy follows at once. It lands in tile 7 while lookups that read

@@ -101,7 +101,7 @@ Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
 Late arrivals from an ideal edge at the ``clk`` port, on the routed top of
-run 040 with the tile of run 039, from ``flow/top/clock_report.tcl`` (one
+the release run (run 041), from ``flow/top/clock_report.tcl`` (one
 corner a session): the top registers' mean, and for each tile its clock pin
 and its registers' mean (the pin plus the tile's insertion delay at that
 pin's slew, from the tile's view). Each cell gives pin / registers, in ps.
@@ -109,19 +109,19 @@ pin's slew, from the tile's view). Each cell gives pin / registers, in ps.
 ========= ================ ================ ================
 Tile      SS               TT               FF
 ========= ================ ================ ================
-u_tile0   660.5 / 1018.0   507.4 / 764.6    419.1 / 620.1
-u_tile1   661.9 / 1018.9   509.5 / 766.4    421.3 / 622.1
-u_tile2   669.3 / 1025.5   513.5 / 769.9    423.8 / 624.2
-u_tile3   654.9 / 1012.3   503.3 / 760.5    415.9 / 617.0
-u_tile4   665.7 / 1021.9   514.8 / 771.1    426.9 / 627.3
-u_tile5   666.0 / 1022.3   515.2 / 771.5    427.2 / 627.7
-u_tile6   663.1 / 1019.6   511.7 / 768.2    423.7 / 624.4
-u_tile7   659.2 / 1016.7   507.3 / 764.5    419.1 / 620.1
-top mean  1012.3           767.2            624.7
+u_tile0   661.9 / 1019.3   508.5 / 765.7    420.0 / 621.0
+u_tile1   663.2 / 1020.2   510.6 / 767.5    422.3 / 623.1
+u_tile2   670.7 / 1026.9   514.7 / 771.0    424.8 / 625.2
+u_tile3   656.3 / 1013.6   504.5 / 761.7    416.8 / 618.0
+u_tile4   666.9 / 1023.2   515.9 / 772.3    427.8 / 628.2
+u_tile5   667.3 / 1023.6   516.3 / 772.6    428.2 / 628.6
+u_tile6   664.4 / 1020.9   512.8 / 769.3    424.7 / 625.3
+u_tile7   660.5 / 1018.0   508.4 / 765.6    420.0 / 621.0
+top mean  1013.6           768.3            625.6
 ========= ================ ================ ================
 
 The port budgets count from the top registers' mean. The tiles' registers
-stand -7.7 to +13.2 ps from it in this run, within the 15 ps that the plan
+stand -7.6 to +13.3 ps from it in this run, within the 15 ps that the plan
 allows, and adjacent tiles within 13.2 ps.
 
 Resets and the first transfer
@@ -349,10 +349,10 @@ and the highest bump row over the arm has its pad 0.5 um inside the arm. The
 chip's bump plan must match this grid. The bumps over the crook belong to the
 neighbour and are not connected to the block. Static IR drop is signed off at
 3 % per rail at 1.25 times the power of the power-virus workload, divided into
-1.0 % in each tile and 2.0 % in the top. On the routed top of run 040 with the
-tile of run 039, with the workload's activity from both levels' sign-off runs
-on every pin, the worst drop of a tile instance is 2.222 % (u_tile0, VSS),
-and the top's sign-off reads 1.12 % (VDD) and 1.45 % (VSS) at 1.0 times
+1.0 % in each tile and 2.0 % in the top. On the routed top and tile of the
+release run (run 041), with the workload's activity from both levels'
+sign-off runs on every pin, the worst drop of a tile instance is 2.214 %
+(u_tile0, VSS), and the top's sign-off reads 1.12 % (VDD) and 1.44 % (VSS) at 1.0 times
 (limit 1.6 %). A bump pattern with a larger pitch,
 or without the bumps over the leg, invalidates that result.
 
@@ -409,14 +409,17 @@ no recovery: registers and the table keep their contents.
 What is open
 ------------
 
-The figures of the latest routed top (run 040, tile of run 039) and what is
-not yet checked; the README and ``signoff/pending`` carry the same list.
+The figures of release 1.0 (run 041, commit c3e9606) and what is not yet
+checked; the README and ``signoff/pending`` carry the same list.
 
-- Top sign-off: SIGNOFF PASS in run 040's whole run (setup +8.8 ps at SS,
-  hold +9.1 ps at FF, DRC, LVS, SDC and clock audits included).
-- Flat timing: setup -18.1 ps at SS on read data into every tile (-5.2 to
-  -18.1 ps), hold -8.1 ps at FF on tile 7's results into the resolver, in
-  func and shift alike. The top's own sign-off, which times the tiles by
-  their views, meets both.
-- No whole ``make signoff`` has run at one commit since run 017, and the size
-  report was last run on run 017.
+- Sign-off: SIGNOFF PASS at tsu_tile and tsu_top with the release bars
+  (top setup +8.3 ps at SS, hold +9.2 ps at FF, DRC, LVS, SDC and clock
+  audits included).
+- Flat timing: setup -1.0 ps at SS func on one endpoint, ``lkup_valid`` into
+  ``u_tile0/t0_valid``; shift setup, and hold at FF in both modes (+1.6 ps
+  and +2.7 ps), pass. The top's own sign-off, which times the tiles by their
+  views, meets it. A post-route stage with ``TOP_ECO_FLAT_SETUP`` at 38 ps
+  (run 042, on main after the release) passes flat timing in all four runs,
+  but has not been through a sign-off run.
+- The release run went in two invocations of ``make signoff`` in one tree
+  (see run 041's record), not in one.

@@ -393,3 +393,25 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
      - 0
      - n/a
      - SIGNOFF PASS at tsu_top; tiles -0.0 to +13.2 ps from the top's mean (SS), clock report within its limits at every corner; IR per tile instance 2.222 %; flat timing fails (setup -18.1 ps on read data, hold -8.1 ps on u_tile7's results); see the record
+   * - 041
+     - both
+     - c3e9606
+     - release run: make signoff SIGNOFF_FLAGS=--release from an empty build, in two invocations (the first at bafa9d5, stopped by a memory kill in the top's detailed route; the second at c3e9606 from there); both whole sign-off runs with the release bars
+     - +8.3 (top sign-off), +9.8 (tile)
+     - 0
+     - +9.2 (top, FF), +0.9 (tile, FF)
+     - 0
+     - 0
+     - n/a
+     - SIGNOFF PASS at tsu_tile and tsu_top with the release bars, record 21 of 21; clock report, scan and four-state simulations, size report and IR per tile instance pass; flat timing misses setup by 1.0 ps (lkup_valid into u_tile0), hold +1.6 ps; see the record
+   * - 042
+     - tsu_top
+     - c3e9606 with TOP_ECO_FLAT_SETUP 38
+     - post-route stage only, on run 041's database before that stage, with TOP_ECO_FLAT_SETUP 38 ps (4 threads), then the flow's extraction and flat timing
+     - +8.3 (post-route stage's extraction)
+     - 0
+     - +9.3 (post-route stage's extraction, FF)
+     - 0
+     - 0
+     - n/a
+     - flat timing PASS in all four runs (SS func +0.6 ps, FF func hold +0.9 ps); no sign-off run on this database; see the record

@@ -59,10 +59,11 @@ TOP_ECO_SLEW_MARGIN := 10
 # of setup at SS loses its top hold buffers, or takes the low Vt for them and a
 # larger input buffer, while it keeps TOP_ECO_TILE_HOLD_FLOOR of hold at FF.
 # Flat timing read the read-data bits up to 32.2 ps worse in setup and 14.6 ps
-# worse in hold, and lkup_valid (33.4 ps here) below zero. The top's registers
+# worse in hold, and lkup_valid below zero with 34 ps or more here (runs 041,
+# 042). The top's registers
 # behind a tile output are repaired with TOP_ECO_FLAT_HOLD more hold
 # uncertainty (flat timing read u_tile7's results 18 ps worse in hold).
-TOP_ECO_FLAT_SETUP := 34
+TOP_ECO_FLAT_SETUP := 38
 TOP_ECO_TILE_HOLD_FLOOR := 16
 TOP_ECO_FLAT_HOLD := 15
 TOP_ECO_INPUT_SIZES := BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L

@@ -15,67 +15,66 @@ resolver and the register-ring entry.
 The routed top: the eight tiles on the arm under the M9 straps, the north strip
 with the write-distribution regions, the leg at the east end, and the crook
 (obstructed) above the arm. Picture made by `scripts/layout_image.tcl` from
-the routed top of run 040 (`build/flow_top/6_final.odb`, scripts of commit
-5f690a5, tile views of run 039).
+the routed top of the release run (run 041, commit c3e9606,
+`build/flow_top/6_final.odb`).
 
 ## Status
 
-Not signed off. The tile and the top each give SIGNOFF PASS, but flat
-timing across the hierarchy fails. The RTL is frozen from commit 3ec5ef2
-(see the specification's RTL freeze); its last change is in c7332ea. No whole `make signoff` has run since commit fa99a92 (run 017).
-The figures in the table come from the runs that each row names:
+**Release 1.0** is commit c3e9606, and the figures below come from its
+release run (run 041, `runs/041-release.rst`): `make signoff
+SIGNOFF_FLAGS=--release` from an empty `build/`, which runs both levels'
+whole sign-off runs against the release bars. The run went in two
+invocations in one tree: the first, at bafa9d5, built the tile and its
+sign-off run and the top up to its global route, when the kernel killed the
+top's detailed route for memory (trial jobs were running beside it); the
+clone was moved to c3e9606, which changes only the top's post-route stage,
+and a second `make signoff` resumed from the detailed route, with every
+earlier stage kept by content. The RTL is frozen from commit 3ec5ef2 (see
+the specification's RTL freeze); its last change is in c7332ea.
 
-- Tile: **SIGNOFF PASS** in run 039 (scripts of commit 6e4105f, recorded in
-  `runs/signoff.csv`): setup +9.8 ps (SS), hold +0.9 ps (FF), no slew over
-  the limit, IR 0.44 %, DRC, LVS, equivalence, gate-level simulation,
-  coverage and mutants pass. Its `kin_*` and `kout_*` hold budgets come from
-  flat timing (-40 and -30 ps, the constraints document's hold budgets), and
-  the tree stage steps its hold cells down to what each path needs
-  (`flow/scripts/hold_trim.tcl`). The tile flow's report and repair lines
-  were folded into shared procedures at commit 90c4e1a; a rebuild with it
-  gave byte-identical databases through the detailed route.
-- Top: run 040 (scripts of commit 5f690a5, on the tile of run 039) is the
-  latest routed top. Its new post-route stage (`flow/top/eco.tcl`) sets each
-  tile against the top's registers on extracted parasitics by taking out or
-  sizing the balance buffers in front of its pin, repairs slew, setup and
-  hold with 10 ps margins and routes the change incrementally (0
-  violations). Its whole sign-off run gives **SIGNOFF PASS** (29 passed,
-  recorded in `runs/signoff.csv`): setup +8.8 ps (SS func), hold +9.1 ps
-  (FF), no slew over the limit, IR 1.12 % (VDD) and 1.45 % (VSS), DRC, LVS,
-  the SDC and clock audits (80 minutes), equivalence, gate-level simulation
-  and mutants pass. IR per tile instance at 1.25 times passes (worst
-  2.222 %). The design is still not signed off as a whole, because flat
-  timing fails (below) and no single `make signoff` has run both levels at
-  one commit.
-- Clock balance: the clock report of run 040 puts the tiles' registers
-  -0.0 to +13.2 ps (SS), -6.7 to +4.4 ps (TT) and -7.7 to +3.0 ps (FF) from
-  the top registers' mean and adjacent tiles within 13.2 ps, within the
-  15 ps and 20 ps limits; flat timing agrees within 0.5 ps.
-- Flat timing of run 040 misses setup by 18.1 ps at SS on read data into
-  every tile (-5.2 to -18.1 ps, 556 endpoints) and hold by 8.1 ps at FF on
-  tile 7's results into the resolver (85 endpoints), in func and shift
-  alike; shift setup passes (+91.8 ps). Moving the tiles to the top's mean
-  took about 25 ps from the read-data paths, whose budgets now need deriving
-  again at these clock offsets (run 040's record). Every miss is a row in
+- Signed off by the sign-off command at both levels: tile **SIGNOFF PASS**
+  (27 passed, release bars; setup +9.8 ps at SS, hold +0.9 ps at FF, IR
+  0.44 %), top **SIGNOFF PASS** (29 passed, release bars, record 21 of 21;
+  setup +8.3 ps at SS func, hold +9.2 ps at FF, IR 1.12 % VDD and 1.44 %
+  VSS, DRC, LVS, SDC and clock audits). The lock check was not applicable
+  in the clone, which has no locked files beside it; `signoff lock` passes
+  in the working tree.
+- Own checks of the same run: clock report, scan shift simulation of both
+  levels, four-state reset simulations, formal proof, size report and IR per
+  tile instance pass.
+- Hand-off: `make handoff` in the same tree built the hand-off set of both
+  levels in `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist,
+  SPEF, SDC, the routed databases and the IR maps at 1.25 times); its SPEF
+  of each corner is a copy of the flow's one extraction.
+- Open: **flat timing** misses setup by 1.0 ps at SS func on one endpoint,
+  `lkup_valid` into `u_tile0/t0_valid`; SS shift, FF func (hold +1.6 ps)
+  and FF shift (+2.7 ps) pass. So the design as a whole is not signed off.
+  The cause and the trials are in the run's record, and the row is in
   `signoff/pending`.
+- After the release, main sets `TOP_ECO_FLAT_SETUP` to 38 ps (run 042):
+  the post-route stage rerun with it on the release run's database before
+  that stage (byte-identical to run 040's) gives
+  flat timing PASS in all four runs (setup +0.6 ps at SS func, hold +0.9 ps
+  at FF func). The top's whole sign-off run and a whole `make signoff` have
+  not been run at that commit.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| throughput | 1 lookup per cycle | 1.0 (bench_lookups_per_cycle) | bench `test=workload`, run 014 and the top's function run at 9de078e |
+| throughput | 1 lookup per cycle | 1.0 (bench_lookups_per_cycle) | bench `test=workload` in both levels' sign-off runs, run 041 |
 | latency | at most 51 cycles | 50 (bench_latency_cycles) | same |
-| tile setup and hold, both modes, sign-off | met at SS, TT and FF | setup +9.8 ps (SS), hold +0.9 ps (FF); SIGNOFF PASS | run 039 |
-| top setup and hold, both modes, sign-off | met at SS, TT and FF | setup +8.8 ps (SS func), hold +9.1 ps (FF), no slew over the limit | run 040, whole sign-off run |
-| flat timing across the hierarchy | met at SS and FF | setup -18.1 ps (SS func, read data into u_tile0; every tile -5.2 to -18.1 ps), shift +91.8 ps; hold -8.1 ps (FF func and shift, u_tile7's results into the resolver) | `scripts/flat_timing.tcl` with the top's reference registers, on run 040 with the tile of run 039 |
-| tile registers against the top's mean | within 15 ps at every corner | clock report -0.0 to +13.2 ps (SS), -6.7 to +4.4 ps (TT), -7.7 to +3.0 ps (FF); flat timing +0.2 to +12.7 ps (SS), -7.4 to +2.6 ps (FF) | `flow/top/clock_report.tcl` and flat timing, run 040 |
-| adjacent tiles' key-chain registers | within 20 ps at every corner | clock report 13.2 ps (SS); flat 12.5 ps (SS), 9.6 ps (FF) | run 040 |
-| static IR drop at the virus power | tile 0.8 %, top 1.6 % | tile 0.44 % (run 039); top VDD 1.12 %, VSS 1.45 % (run 040) | runs 039, 040 |
-| static IR drop per tile instance at 1.25 times | 3 % per rail | worst 2.222 % (u_tile0, VSS: 11.72 mV of the top and 3.84 mV of the tile's own), with the activity of the sign-off runs of both levels on every pin; IR maps in `doc/images/ir/` | `make ir-tiles` on the routed top of run 040 with the tile of run 039 |
-| SLVT share | at most 32 % of cells | 10.5 % (tile 12.1 %, top 0 %) | `make size-report` on the final databases of run 017 |
+| tile setup and hold, both modes, sign-off | met at SS, TT and FF | setup +9.8 ps (SS), hold +0.9 ps (FF); SIGNOFF PASS with the release bars | run 041 |
+| top setup and hold, both modes, sign-off | met at SS, TT and FF | setup +8.3 ps (SS func), +231.1 ps (SS shift), hold +9.2 ps (FF), no slew over the limit; SIGNOFF PASS with the release bars | run 041 |
+| flat timing across the hierarchy | met at SS and FF | setup -1.0 ps (SS func, `lkup_valid` into `u_tile0`, 1 endpoint), +91.0 ps (SS shift); hold +1.6 ps (FF func), +2.7 ps (FF shift). After the release (run 042, post-route stage only): setup +0.6 ps, hold +0.9 ps, all four pass | `make flat-timing`, run 041; run 042 |
+| tile registers against the top's mean | within 15 ps at every corner | clock report +0.0 to +13.3 ps (SS), -6.6 to +4.3 ps (TT), -7.6 to +3.0 ps (FF); flat timing +0.2 to +12.7 ps (SS), -7.4 to +2.6 ps (FF) | `make top-clocks` and flat timing, run 041 |
+| adjacent tiles' key-chain registers | within 20 ps at every corner | clock report 13.2 ps (SS); flat 12.5 ps (SS), 9.6 ps (FF) | run 041 |
+| static IR drop at the virus power | tile 0.8 %, top 1.6 % | tile 0.44 %; top VDD 1.12 %, VSS 1.44 % | run 041 |
+| static IR drop per tile instance at 1.25 times | 3 % per rail | worst 2.214 % (u_tile0, VSS: 11.66 mV of the top and 3.84 mV of the tile's own), with the activity of the sign-off runs of both levels on every pin; IR maps in `doc/images/ir/` | `make ir-tiles`, run 041 |
+| SLVT share | at most 32 % of cells | 10.1 % (tile 11.8 %, top 0 %) | `make size-report`, run 041 |
 | tile utilization | 58 % at the floorplan | 57.99 % of the core | run 002 |
-| scan chains | at most 250 flops, balanced | tile 20 x 231-232 + 1 ring chain of 104; top 12 x 242-243 + 1 of 153 | `make size-report`, run 017; `scripts/scan_shift_sim` passes all 181 chains |
-| size | about 175,000 placed instances | 186,255 (8 x 19,942 tile + 26,719 top, taps included, fill aside) | same |
-| coverage | 90 % of lines and branches | tile 99.0 / 98.3 %, top 99.5 / 99.3 % | runs 014 and the top's function run |
-| mutants | 85 % of 30, 70 % of 20 control | top 30 of 30, 19 of 20; tile 30 of 30, 20 of 20 | runs 019 and 027 (`test=ring_resets` and `test=neighbours` added) |
+| scan chains | at most 250 flops, balanced | tile 20 x 231-232 + 1 ring chain of 104; top 12 x 242-243 + 1 of 153 | `make size-report`, run 041; `scripts/scan_shift_sim` passes all 181 chains in the same run |
+| size | about 175,000 placed instances | 199,061 (8 x 21,040 tile + 30,741 top, taps included, fill aside) | same |
+| coverage | 90 % of lines and branches | tile 99.0 / 98.3 %, top 99.5 / 99.3 % | run 041 |
+| mutants | 85 % of 30, 70 % of 20 control | top 30 of 30, 19 of 20; tile 30 of 30, 20 of 20 | run 041 (tests of runs 019 and 027) |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst) with a record of each run that
 decided something. At the top, one mutant survives the bench: it loads a
