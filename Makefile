@@ -77,7 +77,7 @@ signoff:
 # read the activity of the sign-off runs, so make signoff comes first.
 HANDOFF := $(BUILD)/handoff
 
-handoff: tile-handoff top-handoff ir-tiles
+handoff: tile-handoff top-handoff $(IR_TILES_RPT)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/tsu_tile $(HANDOFF)/tsu_top $(HANDOFF)/ir
 	cp $(TILE_HANDOFF)/tsu_tile* $(TILE_FINAL_ODB) $(HANDOFF)/tsu_tile/

@@ -8,6 +8,13 @@ ir-tiles:
 	IR_TILE_ACTIVITY=$(IR_TILE_ACTIVITY) IR_TOP_ACTIVITY=$(IR_TOP_ACTIVITY) scripts/ir_drop --top-odb $(BUILD)/flow_top/6_final.odb \
 	  --top-spef $(BUILD)/flow_top/6_final.spef --out $(BUILD)/ir_tiles
 
+# The hand-off takes the report and maps that make signoff left, and runs the
+# analysis again only where they are missing or older than what they read.
+IR_TILES_RPT := $(BUILD)/ir_tiles/ir_tiles.rpt
+$(IR_TILES_RPT): $(BUILD)/flow_top/6_final.odb $(BUILD)/flow_top/6_final.spef $(BUILD)/flow_tile/6_final.odb \
+		$(IR_TILE_ACTIVITY) $(IR_TOP_ACTIVITY) scripts/ir_drop scripts/ir_power.tcl scripts/ir_tiles.tcl
+	$(MAKE) --no-print-directory ir-tiles || { rm -f $@; exit 1; }
+
 # the placed top, which already has its grid
 ir-tiles-dev:
 	IR_TILE_ACTIVITY=$(IR_TILE_ACTIVITY) scripts/ir_drop --top-odb $(BUILD)/flow_top/3_place.odb \

@@ -268,7 +268,12 @@ foreach group {kin_* kout_* wr_* mem_rd_data* mem_rd_en mem_rd_addr* mem_wr_* ri
     set line [format "%-14s %-6s" $group $check]
     foreach tile $tiles {
       set slack [pin_slack $tile $group $delay]
-      append line [expr {$slack < 1e20 ? [format %8.1f $slack] : [format %8s -]}]
+      # if, not expr: expr would hand back the padded figure as a bare number
+      if {$slack < 1e20} {
+        append line [format %8.1f $slack]
+      } else {
+        append line [format %8s -]
+      }
     }
     say $line
   }

@@ -45,8 +45,22 @@ phase() {
 # it. Cores: the top flow takes 8 threads (12 in detailed routing) and the
 # tile's run 7; the top's run then takes 14, mostly for DRC, beside three
 # short single-threaded checks.
+# A later phase would make a missing database again, several steps at once,
+# so a failed build step ends the run.
+stop_unless_built() {
+  local step
+  for step in "$@"; do
+    if ! grep -q "^PASS $step " "$logs/$step.line"; then
+      echo "$(( steps - failed )) of $steps steps passed; later phases not run, since $step failed"
+      exit 1
+    fi
+  done
+}
+
 phase tile
+stop_unless_built tile
 phase top "signoff-tile SIGNOFF_CORES=7" scan-sim-tile xcheck-tile xcheck-top formal
+stop_unless_built top
 phase "signoff-top SIGNOFF_CORES=14" scan-sim-top top-clocks flat-timing
 phase ir-tiles size-report
 
