@@ -241,30 +241,31 @@ database.
 Results
 ~~~~~~~
 
-The figures below come from the release run (run 041): its routed top and
+The figures below come from the release run (run 043): its routed top and
 tile and the activity files that both levels' sign-off runs of the same run
-wrote, in 378 s on 4 threads (``make ir-tiles`` as a step of ``make
+wrote, in 267 s on 4 threads (``make ir-tiles`` as a step of ``make
 signoff``). Every pin of both levels carried the workload's activity (67,984
-of the tile, 75,559 of the top's own cells). The tile drew 12.76 mW at 1.0
-times and the top's own cells 11.23 mW. The tile's own worst drop was
+of the tile, 74,731 of the top's own cells). The tile drew 12.76 mW at 1.0
+times and the top's own cells 11.11 mW. The tile's own worst drop was
 3.77 mV on VDD and 3.84 mV on VSS. Every row passed.
 
 ========= ======== ======== ======== ======== ======== ========
 Instance  VDD top  VDD sum  VDD sum  VSS top  VSS sum  VSS sum
           (mV)     (mV)     (%)      (mV)     (mV)     (%)
 ========= ======== ======== ======== ======== ======== ========
-u_tile0   5.31     9.08     1.297    11.66    15.50    2.214
-u_tile1   5.53     9.30     1.329    7.90     11.74    1.677
-u_tile2   6.01     9.78     1.398    10.02    13.86    1.981
-u_tile3   5.01     8.78     1.255    8.39     12.23    1.748
-u_tile4   7.89     11.66    1.666    9.01     12.85    1.836
+u_tile0   5.30     9.07     1.296    11.65    15.49    2.212
+u_tile1   5.53     9.30     1.329    7.89     11.73    1.676
+u_tile2   6.01     9.78     1.397    10.02    13.86    1.980
+u_tile3   5.01     8.78     1.254    8.39     12.23    1.747
+u_tile4   7.89     11.66    1.666    9.01     12.85    1.835
 u_tile5   6.97     10.74    1.535    8.88     12.72    1.817
-u_tile6   8.49     12.26    1.751    6.35     10.19    1.456
-u_tile7   9.12     12.89    1.841    8.08     11.92    1.703
-tsu_top   n/a      9.12     1.303    n/a      11.70    1.671
+u_tile6   8.48     12.25    1.750    6.35     10.19    1.455
+u_tile7   9.11     12.88    1.841    8.08     11.92    1.702
+tsu_top   n/a      9.11     1.301    n/a      11.60    1.657
 ========= ======== ======== ======== ======== ======== ========
 
-Run 040 (the same top with the post-route stage before c3e9606) gave a worst row
+Run 041 (the same top with the post-route stage at 34 ps) gave a worst row
+of 2.214 % (u_tile0, VSS). Run 040 (the same top with the post-route stage before c3e9606) gave a worst row
 of 2.222 % (u_tile0, VSS). Run 035's top with run 036's tile gave a worst row of 2.191 % (u_tile0, VSS).
 Run 021 (the routed top of run 017, before the grid of run 022) gave a worst
 row of 2.728 % (u_tile0, VSS).
@@ -272,7 +273,7 @@ row of 2.728 % (u_tile0, VSS).
 The worst node of the top's grid on each rail is a tile's pin node (u_tile7 on
 VDD, u_tile0 on VSS). The tsu_top row gives the worst drop as PDNSim reports
 it, rounded to three digits. The maps below were written by
-``scripts/ir_drop`` on the routed top of run 041 (PDNSim's IR heat map, saved by ``save_image``
+``scripts/ir_drop`` on the routed top of run 043 (PDNSim's IR heat map, saved by ``save_image``
 in the grid session under ``xvfb-run``) and are committed as generated. Each
 is drawn at 1.25 times the workload power on its own scale.
 

@@ -124,15 +124,13 @@ planned and have no record in ``runs/``.
        budgets carry the rest, so hold is repaired inside the tile.
      - Tile hold repair against the -15 ps input budgets after the clock
        tree: run 003 (FF hold +7.9 ps at placement RC). On the routed top of
-       the release run (run 041, commit c3e9606, tile built in the same
+       the release run (run 043, commit b636af9, tile built in the same
        run), whose post-route stage sets each tile on extracted parasitics,
-       the clock report puts the tile registers +0.0 to +13.3 ps (SS), -6.6
+       the clock report puts the tile registers +0.0 to +13.2 ps (SS), -6.6
        to +4.3 ps (TT) and -7.6 to +3.0 ps (FF) from the top registers'
        mean, and flat timing -7.4 to +12.7 ps. Met. The top's sign-off
-       meets hold in both modes, and flat timing meets hold at FF in func
-       (+1.6 ps) and shift (+2.7 ps); flat setup misses by 1.0 ps on one
-       endpoint (``lkup_valid`` into ``u_tile0``), listed in
-       ``signoff/pending``.
+       meets hold in both modes, and flat timing meets setup at SS and hold
+       at FF in func (+0.6 ps, +0.9 ps) and shift (+91.0 ps, +2.1 ps).
    * - 11
      - A clock trunk tapped along the row cannot hold 20 ps between tile 0
        and tile 7 at every corner, because its wire delay does not scale
@@ -140,7 +138,7 @@ planned and have no record in ``runs/``.
      - minor
      - Equal-length binary tree from the middle of the row. 20 ps between
        adjacent tiles.
-     - Top clock report on the routed top of the release run (run 041) at
+     - Top clock report on the routed top of the release run (run 043) at
        SS, TT and FF: at most 13.2 ps between adjacent tiles, with each tile
        read at its clock pin plus the tile's own insertion delay at that
        pin's slew, from its view. Flat timing of the same top: at most

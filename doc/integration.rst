@@ -101,7 +101,7 @@ Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
 Late arrivals from an ideal edge at the ``clk`` port, on the routed top of
-the release run (run 041), from ``flow/top/clock_report.tcl`` (one
+the release run (run 043), from ``flow/top/clock_report.tcl`` (one
 corner a session): the top registers' mean, and for each tile its clock pin
 and its registers' mean (the pin plus the tile's insertion delay at that
 pin's slew, from the tile's view). Each cell gives pin / registers, in ps.
@@ -112,7 +112,7 @@ Tile      SS               TT               FF
 u_tile0   661.9 / 1019.3   508.5 / 765.7    420.0 / 621.0
 u_tile1   663.2 / 1020.2   510.6 / 767.5    422.3 / 623.1
 u_tile2   670.7 / 1026.9   514.7 / 771.0    424.8 / 625.2
-u_tile3   656.3 / 1013.6   504.5 / 761.7    416.8 / 618.0
+u_tile3   656.3 / 1013.7   504.5 / 761.7    416.8 / 618.0
 u_tile4   666.9 / 1023.2   515.9 / 772.3    427.8 / 628.2
 u_tile5   667.3 / 1023.6   516.3 / 772.6    428.2 / 628.6
 u_tile6   664.4 / 1020.9   512.8 / 769.3    424.7 / 625.3
@@ -121,7 +121,7 @@ top mean  1013.6           768.3            625.6
 ========= ================ ================ ================
 
 The port budgets count from the top registers' mean. The tiles' registers
-stand -7.6 to +13.3 ps from it in this run, within the 15 ps that the plan
+stand -7.6 to +13.2 ps from it in this run, within the 15 ps that the plan
 allows, and adjacent tiles within 13.2 ps.
 
 Resets and the first transfer
@@ -350,8 +350,8 @@ chip's bump plan must match this grid. The bumps over the crook belong to the
 neighbour and are not connected to the block. Static IR drop is signed off at
 3 % per rail at 1.25 times the power of the power-virus workload, divided into
 1.0 % in each tile and 2.0 % in the top. On the routed top and tile of the
-release run (run 041), with the workload's activity from both levels'
-sign-off runs on every pin, the worst drop of a tile instance is 2.214 %
+release run (run 043), with the workload's activity from both levels'
+sign-off runs on every pin, the worst drop of a tile instance is 2.212 %
 (u_tile0, VSS), and the top's sign-off reads 1.12 % (VDD) and 1.44 % (VSS) at 1.0 times
 (limit 1.6 %). A bump pattern with a larger pitch,
 or without the bumps over the leg, invalidates that result.
@@ -409,17 +409,19 @@ no recovery: registers and the table keep their contents.
 What is open
 ------------
 
-The figures of release 1.0 (run 041, commit c3e9606) and what is not yet
-checked; the README and ``signoff/pending`` carry the same list.
+The figures of release 1.0 (run 043, commit b636af9) and what is not yet
+checked; the README carries the same list, and ``signoff/pending`` is empty.
 
 - Sign-off: SIGNOFF PASS at tsu_tile and tsu_top with the release bars
-  (top setup +8.3 ps at SS, hold +9.2 ps at FF, DRC, LVS, SDC and clock
-  audits included).
-- Flat timing: setup -1.0 ps at SS func on one endpoint, ``lkup_valid`` into
-  ``u_tile0/t0_valid``; shift setup, and hold at FF in both modes (+1.6 ps
-  and +2.7 ps), pass. The top's own sign-off, which times the tiles by their
-  views, meets it. A post-route stage with ``TOP_ECO_FLAT_SETUP`` at 38 ps
-  (run 042, on main after the release) passes flat timing in all four runs,
-  but has not been through a sign-off run.
-- The release run went in two invocations of ``make signoff`` in one tree
-  (see run 041's record), not in one.
+  (top setup +8.3 ps at SS, hold +9.3 ps at FF, DRC, LVS, SDC and clock
+  audits included), in one ``make signoff`` from an empty build.
+- Flat timing passes at SS and FF in func and shift, with thin margins:
+  setup +0.6 ps at SS func and hold +0.9 ps at FF func, where the top's own
+  sign-off, which times the tiles by their views, reads +8.3 ps and +9.3 ps.
+  A chip-level timing run that reads the tiles flat should expect the
+  smaller figures.
+- Each level's SPEF for the three corners is one extraction: ASAP7 has one
+  set of extraction rules.
+- Not checked: timing with the chip's own clock source, bump plan and
+  neighbours' real pin loads; the block's ports are timed against the
+  budgets of the port tables above.

@@ -415,3 +415,14 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
      - 0
      - n/a
      - flat timing PASS in all four runs (SS func +0.6 ps, FF func hold +0.9 ps); no sign-off run on this database; see the record
+   * - 043
+     - both
+     - b636af9
+     - release run: make signoff SIGNOFF_FLAGS=--release from an empty build in a clean clone, in one invocation; both whole sign-off runs with the release bars; then make handoff
+     - +8.3 (top sign-off), +9.8 (tile)
+     - 0
+     - +9.3 (top, FF), +0.9 (tile, FF)
+     - 0
+     - 0
+     - n/a
+     - SIGNOFF PASS at tsu_tile and tsu_top with the release bars, record 21 of 21 at both; 13 of 13 steps pass, flat timing among them (SS func setup +0.6 ps, FF func hold +0.9 ps); see the record

@@ -15,66 +15,59 @@ resolver and the register-ring entry.
 The routed top: the eight tiles on the arm under the M9 straps, the north strip
 with the write-distribution regions, the leg at the east end, and the crook
 (obstructed) above the arm. Picture made by `scripts/layout_image.tcl` from
-the routed top of the release run (run 041, commit c3e9606,
+the routed top of the release run (run 043, commit b636af9,
 `build/flow_top/6_final.odb`).
 
 ## Status
 
-**Release 1.0** is commit c3e9606, and the figures below come from its
-release run (run 041, `runs/041-release.rst`): `make signoff
-SIGNOFF_FLAGS=--release` from an empty `build/`, which runs both levels'
-whole sign-off runs against the release bars. The run went in two
-invocations in one tree: the first, at bafa9d5, built the tile and its
-sign-off run and the top up to its global route, when the kernel killed the
-top's detailed route for memory (trial jobs were running beside it); the
-clone was moved to c3e9606, which changes only the top's post-route stage,
-and a second `make signoff` resumed from the detailed route, with every
-earlier stage kept by content. The RTL is frozen from commit 3ec5ef2 (see
-the specification's RTL freeze); its last change is in c7332ea.
+**Release 1.0** is commit b636af9, and the figures below come from its
+release run (run 043, `runs/043-release.rst`): `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone, from an empty `build/`, in one
+invocation, which runs both levels' whole sign-off runs against the release
+bars, followed by `make handoff`. The RTL is frozen from commit 3ec5ef2 (see
+the specification's RTL freeze); its last change is in c7332ea. Later
+commits change scripts that orchestrate and report (`make signoff` stops
+after a failed build phase, `make handoff` keeps the IR report of `make
+signoff`, the flat timing tile-pin table's spacing) and documents, not the
+flow's stages.
 
 - Signed off by the sign-off command at both levels: tile **SIGNOFF PASS**
-  (27 passed, release bars; setup +9.8 ps at SS, hold +0.9 ps at FF, IR
-  0.44 %), top **SIGNOFF PASS** (29 passed, release bars, record 21 of 21;
-  setup +8.3 ps at SS func, hold +9.2 ps at FF, IR 1.12 % VDD and 1.44 %
-  VSS, DRC, LVS, SDC and clock audits). The lock check was not applicable
-  in the clone, which has no locked files beside it; `signoff lock` passes
-  in the working tree.
-- Own checks of the same run: clock report, scan shift simulation of both
-  levels, four-state reset simulations, formal proof, size report and IR per
-  tile instance pass.
+  (27 passed, release bars, record 21 of 21; setup +9.8 ps at SS, hold
+  +0.9 ps at FF, IR 0.44 %), top **SIGNOFF PASS** (29 passed, release bars,
+  record 21 of 21; setup +8.3 ps at SS func, hold +9.3 ps at FF, IR 1.12 %
+  VDD and 1.44 % VSS, DRC, LVS, SDC and clock audits). The lock check was
+  not applicable in the clone, which has no locked files beside it;
+  `signoff lock` passes in the working tree.
+- Own checks of the same run, 13 of 13 steps: flat timing at SS and FF in
+  func and shift (setup +0.6 ps at SS func, hold +0.9 ps at FF func), clock
+  report, scan shift simulation of both levels, four-state reset
+  simulations, formal proof, size report and IR per tile instance pass.
 - Hand-off: `make handoff` in the same tree built the hand-off set of both
   levels in `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist,
-  SPEF, SDC, the routed databases and the IR maps at 1.25 times); its SPEF
-  of each corner is a copy of the flow's one extraction.
-- Open: **flat timing** misses setup by 1.0 ps at SS func on one endpoint,
-  `lkup_valid` into `u_tile0/t0_valid`; SS shift, FF func (hold +1.6 ps)
-  and FF shift (+2.7 ps) pass. So the design as a whole is not signed off.
-  The cause and the trials are in the run's record, and the row is in
-  `signoff/pending`.
-- After the release, main sets `TOP_ECO_FLAT_SETUP` to 38 ps (run 042):
-  the post-route stage rerun with it on the release run's database before
-  that stage (byte-identical to run 040's) gives
-  flat timing PASS in all four runs (setup +0.6 ps at SS func, hold +0.9 ps
-  at FF func). The top's whole sign-off run and a whole `make signoff` have
-  not been run at that commit.
+  SPEF, SDC, the routed databases and the IR maps at 1.25 times). ASAP7 has
+  one set of extraction rules, so each level's SPEF of the three corners is
+  one extraction.
+- Open: nothing in `signoff/pending`. The flat timing margins are thin
+  (0.6 ps of setup, 0.9 ps of hold), and the size is 13.5 % above the
+  planned 175,000 instances (below).
 
 | target | specification | measured | where |
 |---|---|---|---|
-| throughput | 1 lookup per cycle | 1.0 (bench_lookups_per_cycle) | bench `test=workload` in both levels' sign-off runs, run 041 |
+| throughput | 1 lookup per cycle | 1.0 (bench_lookups_per_cycle) | bench `test=workload` in both levels' sign-off runs, run 043 |
 | latency | at most 51 cycles | 50 (bench_latency_cycles) | same |
-| tile setup and hold, both modes, sign-off | met at SS, TT and FF | setup +9.8 ps (SS), hold +0.9 ps (FF); SIGNOFF PASS with the release bars | run 041 |
-| top setup and hold, both modes, sign-off | met at SS, TT and FF | setup +8.3 ps (SS func), +231.1 ps (SS shift), hold +9.2 ps (FF), no slew over the limit; SIGNOFF PASS with the release bars | run 041 |
-| flat timing across the hierarchy | met at SS and FF | setup -1.0 ps (SS func, `lkup_valid` into `u_tile0`, 1 endpoint), +91.0 ps (SS shift); hold +1.6 ps (FF func), +2.7 ps (FF shift). After the release (run 042, post-route stage only): setup +0.6 ps, hold +0.9 ps, all four pass | `make flat-timing`, run 041; run 042 |
-| tile registers against the top's mean | within 15 ps at every corner | clock report +0.0 to +13.3 ps (SS), -6.6 to +4.3 ps (TT), -7.6 to +3.0 ps (FF); flat timing +0.2 to +12.7 ps (SS), -7.4 to +2.6 ps (FF) | `make top-clocks` and flat timing, run 041 |
-| adjacent tiles' key-chain registers | within 20 ps at every corner | clock report 13.2 ps (SS); flat 12.5 ps (SS), 9.6 ps (FF) | run 041 |
-| static IR drop at the virus power | tile 0.8 %, top 1.6 % | tile 0.44 %; top VDD 1.12 %, VSS 1.44 % | run 041 |
-| static IR drop per tile instance at 1.25 times | 3 % per rail | worst 2.214 % (u_tile0, VSS: 11.66 mV of the top and 3.84 mV of the tile's own), with the activity of the sign-off runs of both levels on every pin; IR maps in `doc/images/ir/` | `make ir-tiles`, run 041 |
-| SLVT share | at most 32 % of cells | 10.1 % (tile 11.8 %, top 0 %) | `make size-report`, run 041 |
+| tile setup and hold, both modes, sign-off | met at SS, TT and FF | setup +9.8 ps (SS), hold +0.9 ps (FF); SIGNOFF PASS with the release bars | run 043 |
+| top setup and hold, both modes, sign-off | met at SS, TT and FF | setup +8.3 ps (SS func), +230.0 ps (SS shift), hold +9.3 ps (FF), no slew over the limit; SIGNOFF PASS with the release bars | run 043 |
+| flat timing across the hierarchy | met at SS and FF | setup +0.6 ps (SS func), +91.0 ps (SS shift); hold +0.9 ps (FF func), +2.1 ps (FF shift); all four pass | `make flat-timing`, run 043 |
+| tile registers against the top's mean | within 15 ps at every corner | clock report +0.0 to +13.2 ps (SS), -6.6 to +4.3 ps (TT), -7.6 to +3.0 ps (FF); flat timing +0.2 to +12.7 ps (SS), -7.4 to +2.6 ps (FF) | `make top-clocks` and flat timing, run 043 |
+| adjacent tiles' key-chain registers | within 20 ps at every corner | clock report 13.2 ps (SS); flat 12.5 ps (SS), 9.6 ps (FF) | run 043 |
+| static IR drop at the virus power | tile 0.8 %, top 1.6 % | tile 0.44 %; top VDD 1.12 %, VSS 1.44 % | run 043 |
+| static IR drop per tile instance at 1.25 times | 3 % per rail | worst 2.212 % (u_tile0, VSS: 11.65 mV of the top and 3.84 mV of the tile's own), with the activity of the sign-off runs of both levels on every pin; IR maps in `doc/images/ir/` | `make ir-tiles`, run 043 |
+| SLVT share | at most 32 % of cells | 10.1 % (tile 11.8 %, top 0 %) | `make size-report`, run 043 |
 | tile utilization | 58 % at the floorplan | 57.99 % of the core | run 002 |
-| scan chains | at most 250 flops, balanced | tile 20 x 231-232 + 1 ring chain of 104; top 12 x 242-243 + 1 of 153 | `make size-report`, run 041; `scripts/scan_shift_sim` passes all 181 chains in the same run |
-| size | about 175,000 placed instances | 199,061 (8 x 21,040 tile + 30,741 top, taps included, fill aside) | same |
-| coverage | 90 % of lines and branches | tile 99.0 / 98.3 %, top 99.5 / 99.3 % | run 041 |
-| mutants | 85 % of 30, 70 % of 20 control | top 30 of 30, 19 of 20; tile 30 of 30, 20 of 20 | run 041 (tests of runs 019 and 027) |
+| scan chains | at most 250 flops, balanced | tile 20 x 231-232 + 1 ring chain of 104; top 12 x 242-243 + 1 of 153 | `make size-report`, run 043; `scripts/scan_shift_sim` passes all 181 chains in the same run |
+| size | about 175,000 placed instances | 198,647 (8 x 21,040 tile + 30,327 top, taps included, fill aside) | same |
+| coverage | 90 % of lines and branches | tile 99.0 / 98.3 %, top 99.5 / 99.3 % | run 043 |
+| mutants | 85 % of 30, 70 % of 20 control | top 30 of 30, 19 of 20; tile 30 of 30, 20 of 20 | run 043 (tests of runs 019 and 027) |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst) with a record of each run that
 decided something. At the top, one mutant survives the bench: it loads a
@@ -97,8 +90,8 @@ needs Rumur (Debian package `rumur`) and is not part of CI.
 | `make ci` | the landing checks, run by `.ci/run`: lock, design, bench and coverage at both levels, mutants at the top, the tile through global placement with its floorplan, supply and macro checks, and the early sign-off run of both levels |
 | `make tile` | the tile from synthesis to GDS, views and hand-off set |
 | `make top` | the top from synthesis to GDS and its hand-off set, on the tile's views |
-| `make handoff` | after `make signoff`: the hand-off set of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), the routed databases and the IR maps at 1.25 times the virus power, in `build/handoff` |
-| `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks (`scripts/signoff_all.sh`), in four phases whose steps run side by side: the tile; the top flow beside the tile's sign-off run and the simulations; the top's sign-off run beside the clock report, flat timing and the top's scan simulation; IR per tile instance and the size report |
+| `make handoff` | after `make signoff`: the hand-off set of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), the routed databases and the IR maps at 1.25 times the virus power (those of `make signoff` unless older than their inputs), in `build/handoff` |
+| `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks (`scripts/signoff_all.sh`), in four phases whose steps run side by side, and no later phase after a failed build: the tile; the top flow beside the tile's sign-off run and the simulations; the top's sign-off run beside the clock report, flat timing and the top's scan simulation; IR per tile instance and the size report |
 | `make scan-sim-tile`, `make scan-sim-top` | scan shift simulation through every chain |
 | `make xcheck-tile`, `make xcheck-top` | four-state reset simulation of the control outputs |
 | `make reset-probe` | the reset edges of the top's RTL and a tile shift with both resets low, the figures of the integration notes' reset tables |
