@@ -12,7 +12,7 @@ FLAT_TIMING_RUNS := ss_func ss_shift ff_func ff_shift
 $(FLAT_TIMING)/%.log: flat-timing-force
 	@mkdir -p $(@D)
 	-CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  FLOW_HOME=$(FLOW_HOME) \
 	  TOP_NETLIST=$(TOP_BUILD)/6_final.v TOP_SPEF=$(TOP_BUILD)/6_final.spef \
 	  TILE_NETLIST=$(TILE_BUILD)/6_final.v TILE_SPEF=$(TILE_BUILD)/6_final.spef \
 	  TOP_SDC=constraints/tsu_top.$(word 2,$(subst _, ,$*)).sdc REPORT=$(FLAT_TIMING)/$*.rpt \

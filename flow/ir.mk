@@ -12,7 +12,7 @@ ir-tiles:
 # analysis again only where they are missing or older than what they read.
 IR_TILES_RPT := $(BUILD)/ir_tiles/ir_tiles.rpt
 $(IR_TILES_RPT): $(BUILD)/flow_top/6_final.odb $(BUILD)/flow_top/6_final.spef $(BUILD)/flow_tile/6_final.odb \
-		$(IR_TILE_ACTIVITY) $(IR_TOP_ACTIVITY) scripts/ir_drop scripts/ir_power.tcl scripts/ir_tiles.tcl
+		$(IR_TILE_ACTIVITY) $(IR_TOP_ACTIVITY) scripts/ir_drop scripts/ir_power.tcl flow/scripts/liberty.tcl scripts/ir_tiles.tcl
 	$(MAKE) --no-print-directory ir-tiles || { rm -f $@; exit 1; }
 
 # the placed top, which already has its grid

@@ -1,4 +1,6 @@
-source $::env(FLOW_SCRIPTS)/libraries.tcl
+source $::env(FLOW_SCRIPTS)/liberty.tcl
+suppress_message STA 1212
+read_cell_libraries SS {LVT RVT SLVT}
 read_db $::env(CHECK_ODB)
 set failures 0
 

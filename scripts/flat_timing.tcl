@@ -12,7 +12,7 @@ set files {TOP_NETLIST TILE_NETLIST TILE_SPEF TOP_SDC}
 if {!$skip_top_spef} {
   lappend files TOP_SPEF
 }
-foreach name [list CORNER MODE PLATFORM_DIR REPORT {*}$files] {
+foreach name [list CORNER MODE FLOW_HOME REPORT {*}$files] {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
   }
@@ -35,14 +35,9 @@ proc say {text} {
 
 # one corner a session
 set tag [dict get {ss SS ff FF} $corner]
-set library_dir $::env(PLATFORM_DIR)/lib/NLDM
-set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
 suppress_msg 1212
-foreach vt {LVT RVT SLVT} {
-  foreach {group release} $releases {
-    read_liberty $library_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
-  }
-}
+source [file join [file dirname [info script]] .. flow scripts liberty.tcl]
+read_cell_libraries $tag {LVT RVT SLVT}
 
 # flat netlist
 read_verilog $::env(TILE_NETLIST)

@@ -1,12 +1,6 @@
 suppress_message STA 1212
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach file [glob $library_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_*] {
-      read_liberty $file
-    }
-  }
-}
+source [file join [file dirname [info script]] .. flow scripts liberty.tcl]
+read_cell_libraries TT {LVT RVT SLVT}
 foreach file $::env(IR_BLOCK_LIBS) {
   read_liberty $file
 }

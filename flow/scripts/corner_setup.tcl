@@ -1,14 +1,9 @@
 # slow and fast corners of each Vt
 suppress_message STA 1212
 define_corners slow fast
-set library_dir $::env(PLATFORM_DIR)/lib/NLDM
-set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+source $::env(FLOW_SCRIPTS)/liberty.tcl
 foreach {corner tag} {slow SS fast FF} {
-  foreach vt {LVT RVT SLVT} {
-    foreach {group release} $releases {
-      read_liberty -corner $corner $library_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
-    }
-  }
+  read_cell_libraries $tag {LVT RVT SLVT} -corner $corner
 }
 
 source $::env(FLOW_SCRIPTS)/wire_rc.tcl

@@ -1,4 +1,7 @@
-source $::env(FLOW_SCRIPTS)/libraries.tcl
+# the slow corner of each Vt; the kit's timing groups from output ports are harmless
+source $::env(FLOW_SCRIPTS)/liberty.tcl
+suppress_message STA 1212
+read_cell_libraries SS {LVT RVT SLVT}
 read_sdc $::env(SDC)
 
 # Both sign-off modes hold scan_en by case analysis, which keeps repair off its net of

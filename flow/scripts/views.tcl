@@ -2,14 +2,9 @@ read_db $::env(STAGE_INPUT)
 
 # one corner a session, so the view takes its own clock-to-output
 set tag [dict get {ss SS tt TT ff FF} $::env(VIEW_CORNER)]
-set library_dir $::env(PLATFORM_DIR)/lib/NLDM
-set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+source $::env(FLOW_SCRIPTS)/liberty.tcl
 suppress_message STA 1212
-foreach vt {LVT RVT SLVT} {
-  foreach {group release} $releases {
-    read_liberty $library_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
-  }
-}
+read_cell_libraries $tag {LVT RVT SLVT}
 
 set ::clock_tree_built 1
 read_spef $::env(SPEF)

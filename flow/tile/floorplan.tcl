@@ -6,7 +6,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-source $::env(FLOW_SCRIPTS)/libraries.tcl
+source $::env(FLOW_SCRIPTS)/liberty.tcl
+suppress_message STA 1212
+read_cell_libraries SS {LVT RVT SLVT}
 read_verilog $build/1_synth.v
 link_design tsu_tile
 

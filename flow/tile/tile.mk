@@ -88,6 +88,13 @@ TILE_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_SCRIPTS=flow/scripts 
 	SLEW_MARGIN=$(TILE_SLEW_MARGIN) CAP_MARGIN=$(TILE_CAP_MARGIN)
 TILE_OPENROAD := /usr/bin/time -f '%e s elapsed, %M kB peak' openroad -no_init -no_splash -threads $(TILE_THREADS) -exit
 
+# what the stages source to read the libraries, the SDC and the wire values
+TILE_SDC_FILES := constraints/tsu_tile.func.sdc constraints/tsu_tile.common.sdc
+TILE_SLOW_SETUP := flow/scripts/timing_setup.tcl flow/scripts/liberty.tcl flow/scripts/wire_rc.tcl $(TILE_SDC_FILES)
+TILE_CORNER_SETUP := flow/scripts/corner_setup.tcl flow/scripts/liberty.tcl flow/scripts/wire_rc.tcl $(TILE_SDC_FILES)
+TILE_STAGE_REPORT := flow/scripts/report_timing.tcl flow/scripts/report_common.tcl
+TILE_CORNER_REPORT := flow/scripts/report_corners.tcl flow/scripts/report_common.tcl
+
 # A stage runs again only when the content of its inputs or its settings change,
 # never for a newer date alone.
 define tile_inputs
@@ -125,7 +132,7 @@ $(TILE_SYNTH_V): $(TILE_BUILD)/1_synth.inputs
 	cp $(TILE_BUILD)/orfs/reports/asap7/tsu_tile/base/synth_stat.txt $(TILE_BUILD)/reports/synth_stat.txt
 
 # floorplan, pins, taps and power grid
-$(TILE_BUILD)/2_1_floorplan.inputs: flow/tile/floorplan.tcl flow/scripts/libraries.tcl $(TILE_SYNTH_V) FORCE
+$(TILE_BUILD)/2_1_floorplan.inputs: flow/tile/floorplan.tcl flow/scripts/liberty.tcl $(TILE_SYNTH_V) FORCE
 	$(call tile_inputs,$(TILE_UTILIZATION) $(TILE_ASPECT) $(TILE_TAP_DISTANCE))
 
 $(TILE_FLOORPLAN_ODB): $(TILE_BUILD)/2_1_floorplan.inputs
@@ -142,9 +149,7 @@ $(TILE_SCAN_ODB): $(TILE_BUILD)/2_2_scan.inputs
 		$(TILE_OPENROAD) flow/scripts/scan_swap.tcl 2>&1 | tee $(TILE_BUILD)/logs/2_2_scan.log
 
 # global placement and design repair
-$(TILE_BUILD)/3_1_place.inputs: flow/scripts/place.tcl flow/scripts/timing_setup.tcl flow/scripts/wire_rc.tcl \
-		flow/scripts/report_timing.tcl flow/scripts/report_common.tcl constraints/tsu_tile.func.sdc constraints/tsu_tile.common.sdc \
-		$(TILE_SCAN_ODB) FORCE
+$(TILE_BUILD)/3_1_place.inputs: flow/scripts/place.tcl $(TILE_SLOW_SETUP) $(TILE_STAGE_REPORT) $(TILE_SCAN_ODB) FORCE
 	$(call tile_inputs,$(TILE_PLACE_DENSITY) $(TILE_SLEW_MARGIN) $(TILE_CAP_MARGIN))
 
 $(TILE_GLOBAL_ODB): $(TILE_BUILD)/3_1_place.inputs
@@ -153,8 +158,7 @@ $(TILE_GLOBAL_ODB): $(TILE_BUILD)/3_1_place.inputs
 		$(TILE_OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(TILE_BUILD)/logs/3_1_place.log
 
 # scan chains by location
-$(TILE_BUILD)/3_2_stitch.inputs: flow/scripts/scan_stitch.tcl flow/scripts/report_timing.tcl flow/scripts/report_common.tcl \
-		$(TILE_GLOBAL_ODB) FORCE
+$(TILE_BUILD)/3_2_stitch.inputs: flow/scripts/scan_stitch.tcl $(TILE_SLOW_SETUP) $(TILE_STAGE_REPORT) $(TILE_GLOBAL_ODB) FORCE
 	$(call tile_inputs,$(TILE_CLK_CHAINS) $(TILE_RING_CHAINS) $(TILE_MAX_CHAIN_FLOPS) $(TILE_ASYNC_INPUTS))
 
 $(TILE_GPL_ODB): $(TILE_BUILD)/3_2_stitch.inputs
@@ -165,8 +169,8 @@ $(TILE_GPL_ODB): $(TILE_BUILD)/3_2_stitch.inputs
 		$(TILE_OPENROAD) flow/scripts/scan_stitch.tcl 2>&1 | tee $(TILE_BUILD)/logs/3_2_stitch.log
 
 # legal placement
-$(TILE_BUILD)/3_3_detail_place.inputs: flow/scripts/detail_place.tcl flow/scripts/port_buffers.tcl flow/scripts/timing_setup.tcl flow/scripts/wire_rc.tcl \
-		flow/scripts/report_timing.tcl flow/scripts/report_common.tcl $(TILE_GPL_ODB) FORCE
+$(TILE_BUILD)/3_3_detail_place.inputs: flow/scripts/detail_place.tcl flow/scripts/port_buffers.tcl $(TILE_SLOW_SETUP) \
+		$(TILE_STAGE_REPORT) $(TILE_GPL_ODB) FORCE
 	$(call tile_inputs,$(TILE_PORT_BUFFER) $(TILE_SLEW_MARGIN) $(TILE_CAP_MARGIN))
 
 $(TILE_PLACED_ODB): $(TILE_BUILD)/3_3_detail_place.inputs
@@ -174,9 +178,8 @@ $(TILE_PLACED_ODB): $(TILE_BUILD)/3_3_detail_place.inputs
 		$(TILE_OPENROAD) flow/scripts/detail_place.tcl 2>&1 | tee $(TILE_BUILD)/logs/3_3_detail_place.log
 
 # clock trees, then repair at both corners
-$(TILE_BUILD)/4_cts.inputs: flow/scripts/cts.tcl flow/scripts/repair.tcl flow/scripts/hold_trim.tcl flow/scripts/corner_setup.tcl \
-		flow/scripts/wire_rc.tcl flow/scripts/report_corners.tcl flow/scripts/report_common.tcl \
-		constraints/tsu_tile.func.sdc constraints/tsu_tile.common.sdc $(TILE_PLACED_ODB) FORCE
+$(TILE_BUILD)/4_cts.inputs: flow/scripts/cts.tcl flow/scripts/repair.tcl flow/scripts/hold_trim.tcl $(TILE_CORNER_SETUP) \
+		$(TILE_CORNER_REPORT) $(TILE_PLACED_ODB) FORCE
 	$(call tile_inputs,$(TILE_CTS_BUFFER) $(TILE_CTS_CLUSTER_SIZE) $(TILE_CTS_CLUSTER_DIAMETER) \
 		$(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN) $(TILE_HOLD_BUFFER_PERCENT) $(TILE_SLEW_MARGIN) $(TILE_CAP_MARGIN) \
 		$(TILE_HOLD_TRIM_SETUP))
@@ -189,9 +192,8 @@ $(TILE_CTS_ODB): $(TILE_BUILD)/4_cts.inputs
 		HOLD_TRIM_SETUP=$(TILE_HOLD_TRIM_SETUP) $(TILE_OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(TILE_BUILD)/logs/4_cts.log
 
 # global route, repair and fill
-$(TILE_BUILD)/5_1_grt.inputs: flow/scripts/route.tcl flow/scripts/repair.tcl flow/scripts/corner_setup.tcl \
-		flow/scripts/wire_rc.tcl flow/scripts/report_corners.tcl flow/scripts/report_common.tcl \
-		constraints/tsu_tile.func.sdc constraints/tsu_tile.common.sdc $(TILE_CTS_ODB) FORCE
+$(TILE_BUILD)/5_1_grt.inputs: flow/scripts/route.tcl flow/scripts/repair.tcl $(TILE_CORNER_SETUP) $(TILE_CORNER_REPORT) \
+		$(TILE_CTS_ODB) FORCE
 	$(call tile_inputs,$(TILE_LAYER_ADJUSTMENTS) $(TILE_FILL_CELLS) $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN) \
 		$(TILE_HOLD_BUFFER_PERCENT) $(TILE_HOLD_CELL) $(TILE_SLEW_MARGIN) $(TILE_CAP_MARGIN))
 
@@ -214,9 +216,8 @@ $(TILE_ROUTE_ODB): $(TILE_BUILD)/5_2_route.inputs
 # Post-route repair of what the routed wires leave over, with an incremental
 # route of the nets that it touches. A tile with nothing to repair keeps its
 # routes as they are.
-$(TILE_BUILD)/6_final.inputs: flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/corner_setup.tcl flow/scripts/wire_rc.tcl \
-		flow/scripts/report_corners.tcl flow/scripts/report_common.tcl flow/scripts/port_buffers.tcl \
-		constraints/tsu_tile.func.sdc constraints/tsu_tile.common.sdc $(TILE_ROUTE_ODB) FORCE
+$(TILE_BUILD)/6_final.inputs: flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/port_buffers.tcl $(TILE_CORNER_SETUP) \
+		$(TILE_CORNER_REPORT) $(TILE_ROUTE_ODB) FORCE
 	$(call tile_inputs,$(TILE_ECO_FILL_CELLS) $(TILE_ECO_SETUP_MARGIN) $(TILE_ECO_HOLD_MARGIN) \
 		$(TILE_ECO_SLEW_MARGIN) $(TILE_ECO_CAP_MARGIN) $(TILE_HOLD_BUFFER_PERCENT) $(TILE_PORT_BUFFER))
 
@@ -230,7 +231,7 @@ $(TILE_FINAL_ODB) $(TILE_FINAL_DEF) &: $(TILE_BUILD)/6_final.inputs
 	grep -q 'Number of violations = 0\.$$\|6_1_eco: nothing to route' $(TILE_BUILD)/logs/6_1_eco.log
 
 # extraction, routed timing and the netlist
-$(TILE_BUILD)/6_final.spef $(TILE_BUILD)/6_final.v &: $(TILE_FINAL_ODB) flow/scripts/final.tcl
+$(TILE_BUILD)/6_final.spef $(TILE_BUILD)/6_final.v &: $(TILE_FINAL_ODB) flow/scripts/final.tcl $(TILE_CORNER_SETUP) $(TILE_CORNER_REPORT)
 	$(TILE_ENV) STAGE_INPUT=$(TILE_FINAL_ODB) STAGE_NAME=6_final CLOCK_TREE_BUILT=1 \
 		SPEF_OUTPUT=$(TILE_BUILD)/6_final.spef NETLIST_OUTPUT=$(TILE_BUILD)/6_final.v \
 		$(TILE_OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(TILE_BUILD)/logs/6_final.log
@@ -249,13 +250,13 @@ $(TILE_GDS): $(TILE_FINAL_DEF) $(TILE_BUILD)/klayout.lyt
 
 # Views, one corner a session, from the SDC without its driving cell, which
 # write_timing_model would otherwise count into every arc.
-$(TILE_VIEWS)/tsu_tile.lef: $(TILE_FINAL_ODB) $(TILE_BUILD)/6_final.spef flow/scripts/views.tcl \
+$(TILE_VIEWS)/tsu_tile.lef: $(TILE_FINAL_ODB) $(TILE_BUILD)/6_final.spef flow/scripts/views.tcl flow/scripts/liberty.tcl \
 		constraints/tsu_tile.func.sdc constraints/tsu_tile.common.sdc
 	mkdir -p $(TILE_VIEWS)/sdc
 	cp constraints/tsu_tile.func.sdc $(TILE_VIEWS)/sdc/
 	grep -v '^ *set_driving_cell' constraints/tsu_tile.common.sdc > $(TILE_VIEWS)/sdc/tsu_tile.common.sdc
 	for corner in $(TILE_CORNERS); do \
-		PLATFORM_DIR=$(TILE_PLATFORM) STAGE_INPUT=$(TILE_FINAL_ODB) SPEF=$(TILE_BUILD)/6_final.spef \
+		PLATFORM_DIR=$(TILE_PLATFORM) FLOW_SCRIPTS=flow/scripts STAGE_INPUT=$(TILE_FINAL_ODB) SPEF=$(TILE_BUILD)/6_final.spef \
 		VIEW_SDC=$(TILE_VIEWS)/sdc/tsu_tile.func.sdc VIEW_CORNER=$$corner VIEWS=$(TILE_VIEWS) \
 		$(TILE_OPENROAD) flow/scripts/views.tcl > $(TILE_BUILD)/logs/7_views_$$corner.log 2>&1 || exit 1; \
 	done

@@ -123,7 +123,7 @@ top-views: $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_LIB_TYP)
 
 # floorplan, pins, taps and power grid
 $(TOP_BUILD)/floorplan.stamp: $(TOP_SYNTH_V) $(TILE_LEF) $(TILE_LIB_SLOW) \
-    flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/corner.tcl top-force
+    flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/corner.tcl flow/scripts/liberty.tcl top-force
 	$(call top_stamp,$(TOP_VT) $(TOP_DONT_USE) $(TOP_MAX_ROUTING_LAYER))
 
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
@@ -136,7 +136,7 @@ $(TOP_BUILD)/bumps.toml: $(TOP_BUILD)/bumps.stamp
 	$(call top_openroad,bumps,TOP_IN=$(TOP_BUILD)/2_1_floorplan.odb TOP_OUT=$@)
 
 # scan flops
-$(TOP_BUILD)/scan_swap.stamp: $(TOP_BUILD)/2_1_floorplan.odb flow/top/scan_swap.tcl flow/top/corner.tcl top-force
+$(TOP_BUILD)/scan_swap.stamp: $(TOP_BUILD)/2_1_floorplan.odb flow/top/scan_swap.tcl flow/top/corner.tcl flow/scripts/liberty.tcl top-force
 	$(call top_stamp,$(TOP_VT))
 
 $(TOP_BUILD)/2_2_scan_swap.odb: $(TOP_BUILD)/scan_swap.stamp
@@ -146,20 +146,20 @@ top-floorplan: $(TOP_BUILD)/2_2_scan_swap.odb $(TOP_BUILD)/bumps.toml
 
 # placement
 $(TOP_BUILD)/global_place.stamp: $(TOP_BUILD)/2_2_scan_swap.odb $(TOP_SDC) constraints/tsu_top.common.sdc \
-    $(TILE_LIB_SLOW) flow/top/global_place.tcl flow/top/corner.tcl flow/top/parasitics.tcl flow/top/timing.tcl top-force
+    $(TILE_LIB_SLOW) flow/top/global_place.tcl flow/top/corner.tcl flow/scripts/liberty.tcl flow/top/parasitics.tcl flow/top/timing.tcl top-force
 	$(call top_stamp,$(TOP_VT) $(TOP_DONT_USE) $(TOP_MAX_ROUTING_LAYER))
 
 $(TOP_BUILD)/3_1_global_place.odb: $(TOP_BUILD)/global_place.stamp
 	$(call top_openroad,global_place,TOP_IN=$(TOP_BUILD)/2_2_scan_swap.odb TOP_OUT=$@)
 
-$(TOP_BUILD)/scan_stitch.stamp: $(TOP_BUILD)/3_1_global_place.odb flow/top/scan_stitch.tcl flow/top/corner.tcl top-force
+$(TOP_BUILD)/scan_stitch.stamp: $(TOP_BUILD)/3_1_global_place.odb flow/top/scan_stitch.tcl flow/top/corner.tcl flow/scripts/liberty.tcl top-force
 	$(call top_stamp,$(TOP_VT))
 
 $(TOP_BUILD)/3_2_scan_stitch.odb: $(TOP_BUILD)/scan_stitch.stamp
 	$(call top_openroad,scan_stitch,TOP_IN=$(TOP_BUILD)/3_1_global_place.odb TOP_OUT=$@)
 
 $(TOP_BUILD)/detail_place.stamp: $(TOP_BUILD)/3_2_scan_stitch.odb $(TOP_SDC) constraints/tsu_top.common.sdc \
-    $(TILE_LIB_SLOW) flow/top/detail_place.tcl flow/top/corner.tcl flow/top/parasitics.tcl flow/top/timing.tcl top-force
+    $(TILE_LIB_SLOW) flow/top/detail_place.tcl flow/top/corner.tcl flow/scripts/liberty.tcl flow/top/parasitics.tcl flow/top/timing.tcl top-force
 	$(call top_stamp,$(TOP_VT) $(TOP_DONT_USE) $(TOP_MAX_ROUTING_LAYER))
 
 $(TOP_PLACE_ODB): $(TOP_BUILD)/detail_place.stamp
@@ -171,7 +171,7 @@ top-force:
 
 # clock trees
 $(TOP_BUILD)/cts_tree.stamp: $(TOP_PLACE_ODB) $(TOP_SDC) constraints/tsu_top.common.sdc $(TILE_LIB_SLOW) $(TILE_LIB_FAST) \
-    $(TILE_VIEWS)/tsu_tile_ss.insertion flow/top/cts.tcl flow/top/corners.tcl flow/top/wire_rc.tcl flow/top/timing.tcl top-force
+    $(TILE_VIEWS)/tsu_tile_ss.insertion flow/top/cts.tcl flow/top/corners.tcl flow/scripts/liberty.tcl flow/top/wire_rc.tcl flow/top/timing.tcl top-force
 	$(call top_stamp,$(TOP_CTS_BUFFER) $(TOP_CTS_SPACING) $(TOP_CTS_REACH) $(TOP_CTS_ROWS) $(TOP_CLOCK_LAYERS))
 
 $(TOP_BUILD)/4_1_cts_tree.odb: $(TOP_BUILD)/cts_tree.stamp
@@ -180,7 +180,7 @@ $(TOP_BUILD)/4_1_cts_tree.odb: $(TOP_BUILD)/cts_tree.stamp
 	  )
 
 # repair at both corners with the trees in place
-$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/4_1_cts_tree.odb flow/top/cts_repair.tcl flow/top/balance.tcl flow/top/tile_clock.tcl flow/top/corners.tcl flow/top/wire_rc.tcl flow/top/timing.tcl \
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/4_1_cts_tree.odb flow/top/cts_repair.tcl flow/top/balance.tcl flow/top/tile_clock.tcl flow/top/corners.tcl flow/scripts/liberty.tcl flow/top/wire_rc.tcl flow/top/timing.tcl \
     $(TILE_VIEWS)/tsu_tile_ss.insertion top-force
 	$(call top_stamp,$(TOP_CTS_BUFFER) $(TOP_CTS_DELAY_BUFFER) $(TOP_CTS_BALANCE) $(TOP_CTS_LEAD) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) \
 	  $(TOP_LAYER_ADJUSTMENTS))
@@ -206,7 +206,7 @@ endef
 top-cts: $(TOP_CTS_ODB)
 
 # strong reset buffers and the trim of the tiles against the top's registers, on a global route
-$(TOP_BUILD)/trim.stamp: $(TOP_CTS_ODB) flow/top/trim.tcl flow/top/balance.tcl flow/top/tile_clock.tcl flow/top/corners.tcl \
+$(TOP_BUILD)/trim.stamp: $(TOP_CTS_ODB) flow/top/trim.tcl flow/top/route_setup.tcl flow/top/balance.tcl flow/top/tile_clock.tcl flow/top/corners.tcl flow/scripts/liberty.tcl \
     flow/top/wire_rc.tcl flow/top/timing.tcl $(TILE_VIEWS)/tsu_tile_ss.insertion top-force
 	$(call top_stamp,$(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENTS) $(TOP_CTS_LEAD) $(TOP_CTS_BUFFER) $(TOP_CLOCK_TARGET) $(TOP_TRIM_SIZES))
 
@@ -215,7 +215,7 @@ $(TOP_TRIM_ODB): $(TOP_BUILD)/trim.stamp
 	  TOP_CTS_LEAD=$(TOP_CTS_LEAD) TOP_CTS_BUFFER=$(TOP_CTS_BUFFER) TOP_CLOCK_TARGET=$(TOP_CLOCK_TARGET) TOP_TRIM_SIZES='$(TOP_TRIM_SIZES)')
 
 # global route, repair and fill
-$(TOP_BUILD)/grt.stamp: $(TOP_TRIM_ODB) flow/top/route.tcl flow/top/balance.tcl flow/top/tile_clock.tcl flow/top/corners.tcl flow/top/wire_rc.tcl flow/top/timing.tcl top-force
+$(TOP_BUILD)/grt.stamp: $(TOP_TRIM_ODB) flow/top/route.tcl flow/top/route_setup.tcl flow/top/balance.tcl flow/top/tile_clock.tcl flow/top/corners.tcl flow/scripts/liberty.tcl flow/top/wire_rc.tcl flow/top/timing.tcl top-force
 	$(call top_stamp,$(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENTS) $(TOP_FILL_CELLS) $(TOP_ROUTE_SETUP_MARGIN) $(TOP_ROUTE_HOLD_MARGIN) $(TOP_SLEW_MARGIN))
 
 $(TOP_GRT_ODB): $(TOP_BUILD)/grt.stamp
@@ -242,7 +242,7 @@ $(TOP_NAMES_ODB): $(TOP_BUILD)/names.stamp
 # post-route repair with an incremental route of what it touched, which must end
 # without a violation
 $(TOP_BUILD)/eco.stamp: $(TOP_NAMES_ODB) flow/top/eco.tcl flow/scripts/eco_route.tcl flow/top/balance.tcl flow/top/tile_clock.tcl \
-    flow/top/corners.tcl flow/top/wire_rc.tcl flow/top/timing.tcl $(TILE_VIEWS)/tsu_tile_ss.insertion \
+    flow/top/corners.tcl flow/scripts/liberty.tcl flow/top/wire_rc.tcl flow/top/timing.tcl $(TILE_VIEWS)/tsu_tile_ss.insertion \
     $(TOP_SDC) constraints/tsu_top.common.sdc top-force
 	$(call top_stamp,$(TOP_ROUTE_THREADS) $(TOP_ECO_CLOCK_TARGET) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) \
 	  $(TOP_ECO_SLEW_MARGIN) $(TOP_TRIM_SIZES) $(TOP_ECO_FILL_CELLS) $(TOP_ECO_FLAT_SETUP) $(TOP_ECO_TILE_HOLD_FLOOR) \
@@ -260,7 +260,8 @@ $(TOP_FINAL_ODB) $(TOP_BUILD)/6_final.def &: $(TOP_BUILD)/eco.stamp
 top-route: $(TOP_FINAL_ODB)
 
 # extraction, routed timing and the netlist
-$(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v &: $(TOP_FINAL_ODB) flow/top/final.tcl
+$(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v &: $(TOP_FINAL_ODB) flow/top/final.tcl flow/top/corners.tcl flow/scripts/liberty.tcl \
+    flow/top/wire_rc.tcl flow/top/timing.tcl $(TOP_SDC) constraints/tsu_top.common.sdc
 	$(call top_openroad,final,TOP_IN=$(TOP_FINAL_ODB) TOP_SPEF=$(TOP_BUILD)/6_final.spef \
 	  TOP_NETLIST=$(TOP_BUILD)/6_final.v)
 
@@ -289,7 +290,7 @@ top-final: $(TOP_GDS) $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/bumps.toml
 # hand-off views, one corner a session, from the SDC without its driving cell
 TOP_HANDOFF := $(TOP_BUILD)/handoff
 
-$(TOP_HANDOFF)/handoff.done: $(TOP_GDS) $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v flow/top/views.tcl \
+$(TOP_HANDOFF)/handoff.done: $(TOP_GDS) $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v flow/top/views.tcl flow/scripts/liberty.tcl \
     constraints/tsu_top.func.sdc constraints/tsu_top.shift.sdc constraints/tsu_top.common.sdc
 	mkdir -p $(TOP_HANDOFF)/sdc
 	cp constraints/tsu_top.func.sdc $(TOP_HANDOFF)/sdc/
