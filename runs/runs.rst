@@ -426,3 +426,14 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
      - 0
      - n/a
      - SIGNOFF PASS at tsu_tile and tsu_top with the release bars, record 21 of 21 at both; 13 of 13 steps pass, flat timing among them (SS func setup +0.6 ps, FF func hold +0.9 ps); see the record
+   * - 044
+     - both
+     - 89d349c
+     - release rerun: make signoff SIGNOFF_FLAGS=--release from an empty build in a clean clone, in one invocation, after the flow scripts were folded (one Liberty procedure, shared top route set-up); then make handoff
+     - +8.3 (top sign-off), +9.8 (tile)
+     - 0
+     - +9.3 (top, FF), +0.9 (tile, FF)
+     - 0
+     - 0
+     - n/a
+     - the routed DEFs of both levels, every sign-off figure, flat timing, clock report, IR and size reports are identical to run 043's; 13 of 13 steps pass; make handoff reused the IR report (2 s); see the record

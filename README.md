@@ -25,11 +25,16 @@ release run (run 043, `runs/043-release.rst`): `make signoff
 SIGNOFF_FLAGS=--release` in a clean clone, from an empty `build/`, in one
 invocation, which runs both levels' whole sign-off runs against the release
 bars, followed by `make handoff`. The RTL is frozen from commit 3ec5ef2 (see
-the specification's RTL freeze); its last change is in c7332ea. Later
-commits change scripts that orchestrate and report (`make signoff` stops
-after a failed build phase, `make handoff` keeps the IR report of `make
-signoff`, the flat timing tile-pin table's spacing) and documents, not the
-flow's stages.
+the specification's RTL freeze); its last change is in c7332ea. Commit
+89d349c later folded the flow's scripts (one procedure reads the kit's
+Liberty everywhere, the top's trim and global-route stages share their
+set-up, the tile's stage rules list every script they source), and the
+same release procedure at that commit (run 044, `runs/044-reproduction.rst`)
+gave routed databases, sign-off figures, flat timing, clock, IR and size
+reports identical to run 043's, with 13 of 13 steps passing. Other commits
+after b636af9 change scripts that orchestrate and report (`make signoff`
+stops after a failed build phase, `make handoff` keeps the IR report of
+`make signoff`, which run 044 confirmed) and documents.
 
 - Signed off by the sign-off command at both levels: tile **SIGNOFF PASS**
   (27 passed, release bars, record 21 of 21; setup +9.8 ps at SS, hold
