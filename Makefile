@@ -13,6 +13,7 @@ SIGNOFF_FLAGS ?=
 
 include flow/tile/tile.mk
 -include flow/top/top.mk
+-include flow/eco1/eco1.mk
 -include flow/checks.mk
 -include flow/flat_timing.mk
 -include flow/ir.mk
@@ -28,6 +29,7 @@ help:
 	@echo "make top       top to GDS"
 	@echo "make signoff   both levels to GDS, the sign-off runs and the own checks"
 	@echo "make handoff   the hand-off set of both levels, after make signoff"
+	@echo "make eco1      release 1.1: ECO 1 on release 1.0's routed top, its sign-off and checks"
 
 model:
 	bash model/run_models.sh

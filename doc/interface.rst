@@ -419,9 +419,12 @@ Bit   Set by
 ===== ======================================================================
 
 One message can set more than one of bits 0 to 2, and the error count then
-rises by one. Bit 4 is not counted. The error bits and the count change
-together, one edge after the edge at which the sequencer acts on the message,
-and bit 4 one edge after the access edge of the write. A bit stays set until a
+rises by one. The count also rises by one at the edge that sets bit 4, and by
+two when a message's error and bit 4 are set at the same edge. It stops at
+0xFFFF, also when two errors meet at 0xFFFE. The error bits and the count
+change together, one edge after the edge at which the sequencer acts on the
+message, and bit 4 one edge after the access edge of the write. Release 1.0
+does not count bit 4. A bit stays set until a
 write of 1 to it or a core reset, and the counts are cleared only by a core
 reset. Reading clears nothing.
 
@@ -432,8 +435,14 @@ at which C changes. The commit count rises one edge after the commit. The
 sequencer is idle when its queue is empty, no batch is open, no invalidation
 or delete is waiting, and D cycles have passed since its last command. The
 idle bit is 0 from the edge that takes a message. The lookup count takes in a
-lookup three edges after tile 0 takes it, and counts lookups also while the
-lookup enable is 0.
+lookup three edges after tile 0 takes it, if the lookup enable reads 1 in the
+cycle before that edge, so the count holds while the enable is 0. A write of
+the enable at access edge w therefore applies to the lookups that tile 0 takes
+at edge w - 2 and later, and the lookups taken at edge w - 3 and earlier are
+counted by the old value. This is the enable at the count's edge, not the one
+that the resolver applies to the lookup's result, which would need the enable
+delayed through new registers along the pipeline. Release 1.0 counts every
+lookup, also while the enable is 0.
 
 Requests that meet
 ------------------
@@ -504,6 +513,14 @@ resource. Lookup, command and register edges are as defined above.
        the sequencer is idle. A message taken at the access edge is applied
        with the written C. When the sequencer is not idle, C keeps its value
        and error bit 4 is set.
+   * - Error bit 4 and a message's error set at the same edge
+     - The error count rises by two, and stops at 0xFFFF. Release 1.0 counts
+       the message's error alone.
+   * - A ring write of the lookup enable and the lookups that reach the count
+       around it
+     - A lookup that tile 0 takes at edge w - 2 or later, w being the write's
+       access edge, is counted by the written value, and one taken at w - 3 or
+       earlier by the old value. Release 1.0 counts both.
    * - A ring write-one-to-clear of the update error register and a new error
        of the same bit in one cycle
      - The set wins and the bit reads 1. The new error is counted as usual.

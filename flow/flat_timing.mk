@@ -2,7 +2,9 @@ TILE_BUILD ?= $(BUILD)/flow_tile
 TOP_BUILD ?= $(BUILD)/flow_top
 FLOW_HOME ?= /opt/orfs/flow
 
-FLAT_TIMING := $(BUILD)/flat_timing
+FLAT_TIMING ?= $(BUILD)/flat_timing
+FLAT_TOP_NETLIST ?= $(TOP_BUILD)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_BUILD)/6_final.spef
 FLAT_TIMING_RUNS := ss_func ss_shift ff_func ff_shift
 
 .PHONY: flat-timing flat-timing-force
@@ -13,7 +15,7 @@ $(FLAT_TIMING)/%.log: flat-timing-force
 	@mkdir -p $(@D)
 	-CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) \
 	  FLOW_HOME=$(FLOW_HOME) \
-	  TOP_NETLIST=$(TOP_BUILD)/6_final.v TOP_SPEF=$(TOP_BUILD)/6_final.spef \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  TILE_NETLIST=$(TILE_BUILD)/6_final.v TILE_SPEF=$(TILE_BUILD)/6_final.spef \
 	  TOP_SDC=constraints/tsu_top.$(word 2,$(subst _, ,$*)).sdc REPORT=$(FLAT_TIMING)/$*.rpt \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $@ 2>&1

@@ -1,0 +1,275 @@
+read_db $::env(TOP_IN)
+source [file join $::env(TOP_FLOW) corners.tcl]
+source [file join $::env(TOP_FLOW) timing.tcl]
+source [file join $::env(TOP_FLOW) .. scripts eco_route.tcl]
+source [file join [file dirname [info script]] cones_common.tcl]
+source [file join [file dirname [info script]] fill.tcl]
+source $::env(ECO_CONES)
+set_dont_use $::env(TOP_DONT_USE)
+set_routing_layers -signal M2-$::env(TOP_MAX_ROUTING_LAYER) -clock $::env(TOP_CLOCK_LAYERS)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set stage eco1
+
+# released timing on the routed wires
+define_process_corner -ext_model_index 0 X
+extract_routed $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $::env(TOP_REPORTS)/${stage}_before.spef
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+report_corner_timing ${stage}_before
+
+record_routed
+set fill [save_fill]
+remove_fillers
+global_route -start_incremental
+
+# Every cell and net of the release is held, so that the repairs below can size
+# and buffer only the new cones. The release's own marks are put back at the end.
+set held_insts {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held_insts [$inst getName]
+  }
+  $inst setDoNotTouch 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend held_nets [$net getName]
+  }
+  $net setDoNotTouch 1
+}
+
+# registers of the release by name
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {[is_register $inst]} {
+    set name [register_name $inst]
+    if {[dict exists $registers $name]} {
+      error "$stage: two registers named $name"
+    }
+    dict set registers $name $inst
+  }
+}
+
+# The old cones: every gate behind the changed registers' D pins up to other
+# registers, tile pins and ports. The D pins are opened first.
+set old_cells [dict create]
+set stack {}
+foreach sink $::cone_sinks {
+  set name [lindex $sink 0]
+  if {![dict exists $registers $name]} {
+    error "$stage: register $name is not in the routed top"
+  }
+  set iterm [[dict get $registers $name] findITerm D]
+  lappend stack [$iterm getNet]
+  $iterm disconnect
+}
+while {[llength $stack]} {
+  set net [lindex $stack end]
+  set stack [lrange $stack 0 end-1]
+  if {[cut_driver $net] ne ""} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    error "$stage: net [$net getName] of an old cone has no driver"
+  }
+  set inst [$driver getInst]
+  if {[dict exists $old_cells [$inst getName]]} {
+    continue
+  }
+  dict set old_cells [$inst getName] $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend stack [$iterm getNet]
+    }
+  }
+}
+
+# Gates of the old cones that drive nothing any more are removed, from the
+# registers back. A gate that still drives other logic stays.
+set removed {}
+set swept 1
+while {$swept} {
+  set swept 0
+  dict for {name inst} $old_cells {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      }
+    }
+    if {$loads == 0} {
+      set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
+      lappend removed [list $name [[$inst getMaster] getName]]
+      odb::dbInst_destroy $inst
+      dict unset old_cells $name
+      foreach net $nets {
+        if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+      set swept 1
+    }
+  }
+}
+puts "$stage: [dict size $old_cells] gates of the old cones stay, since they drive other logic"
+
+# The new cones, with nets named by the cut that drives them in both netlists.
+# Cell and net names take a prefix, since the release's names differ.
+set nets [dict create]
+proc cone_net {key} {
+  global nets registers block stage
+  if {[dict exists $nets $key]} {
+    return [dict get $nets $key]
+  }
+  switch [lindex $key 0] {
+    port {
+      set net [[$block findBTerm [lindex $key 1]] getNet]
+    }
+    pin {
+      lassign $key kind name pin
+      set inst [expr {[dict exists $registers $name] ? [dict get $registers $name] : [$block findInst $name]}]
+      if {$inst eq "NULL"} {
+        error "$stage: cone input $name/$pin is not in the routed top"
+      }
+      set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block ${stage}_[regsub -all {[^A-Za-z0-9_]} $name/$pin _]]
+        $iterm connect $net
+      }
+    }
+    net {
+      set net [odb::dbNet_create $block ${stage}_net_[lindex $key 1]]
+    }
+  }
+  dict set nets $key $net
+  return $net
+}
+
+set added {}
+set index 0
+dict for {name cell} $::cone_cells {
+  lassign $cell master pins
+  set new_name [regsub {[^/]*$} $name ${stage}_[incr index]]
+  set inst [odb::dbInst_create $block [$db findMaster $master] $new_name]
+  foreach {pin key} $pins {
+    [$inst findITerm $pin] connect [cone_net $key]
+  }
+  lappend added $inst
+}
+foreach sink $::cone_sinks {
+  lassign $sink name key
+  [[dict get $registers $name] findITerm D] connect [cone_net $key]
+}
+puts "$stage: [llength $removed] gates removed, [llength $added] added"
+
+# Each new gate starts at the mean of the pins that it connects to, registers
+# and kept gates as they stand and new gates as last placed.
+proc pin_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set fixed_sum [dict create]
+foreach inst $added {
+  set sum {0 0 0}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[lsearch -exact $added [$other getInst]] < 0} {
+        lassign [pin_location $other] x y
+        set sum [list [expr {[lindex $sum 0] + $x}] [expr {[lindex $sum 1] + $y}] [expr {[lindex $sum 2] + 1}]]
+      }
+    }
+  }
+  dict set fixed_sum $inst $sum
+}
+set places [dict create]
+foreach inst $added {
+  lassign [dict get $fixed_sum $inst] x y count
+  dict set places $inst [expr {$count ? [list [expr {$x / $count}] [expr {$y / $count}]] : {}}]
+}
+for {set round 0} {$round < 20} {incr round} {
+  foreach inst $added {
+    lassign [dict get $fixed_sum $inst] x y count
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour ne $inst && [dict exists $places $neighbour] && [dict get $places $neighbour] ne {}} {
+          lassign [dict get $places $neighbour] nx ny
+          set x [expr {$x + $nx}]
+          set y [expr {$y + $ny}]
+          incr count
+        }
+      }
+    }
+    if {$count} {
+      dict set places $inst [list [expr {$x / $count}] [expr {$y / $count}]]
+    }
+  }
+}
+foreach inst $added {
+  set place [dict get $places $inst]
+  if {$place eq {}} {
+    error "$stage: [$inst getName] connects to nothing placed"
+  }
+  $inst setLocation {*}[lmap value $place {expr {int($value)}}]
+  $inst setPlacementStatus PLACED
+}
+
+# slews, setup and hold of the new cones on placement estimates
+global_connect
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+join_regions
+legalize_changes
+restore_fill $fill
+global_connect
+
+reroute_changes $stage $::env(TOP_REPORTS)/${stage}_drc.rpt
+fill_gaps ${stage}_FILL_ $::env(TOP_ECO_FILL_CELLS)
+global_connect
+check_placement -verbose
+
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch [expr {[$inst getName] in $held_insts}]
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch [expr {[$net getName] in $held_nets}]
+}
+
+# change list
+set changes [open $::env(TOP_REPORTS)/${stage}_changes.txt w]
+foreach item $removed {
+  puts $changes "removed [lindex $item 0] [lindex $item 1]"
+}
+foreach inst [changed_cells] {
+  set name [$inst getName]
+  set kind [expr {[dict exists $::eco_routed $name] ? "resized" : "added"}]
+  puts $changes "$kind $name [[$inst getMaster] getName]"
+}
+close $changes
+
+write_db $::env(TOP_OUT)
+write_def [file rootname $::env(TOP_OUT)].def
+
+# routed parasitics after the change
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(TOP_REPORTS)/${stage}_after.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(TOP_REPORTS)/${stage}_after.spef
+}
+report_corner_timing ${stage}_after
+report_check_types -max_slew -max_capacitance -violators
