@@ -727,3 +727,30 @@ The last change before freeze added a register halfway along the row on
 ``lkup_valid``'s way to the lookup count in the leg, since the single-cycle
 path from the west port to the leg missed by 152 ps once the top's clock tree
 stood. The lookup count now lags a lookup by four cycles.
+
+Releases and ECOs
+-----------------
+
+Release 1.0 is the design as frozen above. Later changes to a released,
+routed design are made as ECOs: the RTL, the bench, the flow's scripts and the
+SDCs of the release stay as they are, so that ``make signoff`` still rebuilds
+the release, and each ECO keeps its RTL and bench changes as patches in
+``eco/`` and its stage as a script on the released routed database.
+
+======= ======= ============================================================
+Release ECO     Change
+======= ======= ============================================================
+1.0     none    the frozen RTL
+1.1     ECO 1   top registers: the update error count also counts error bit 4,
+                by two when a message's error meets it at one edge; the
+                lookup count holds while the lookup enable is 0
+======= ======= ============================================================
+
+ECO 1 changes the logic in front of two counters of ``tsu_top_regs`` and
+needs no new register or port, and no change to a tile. Its rules are in the
+interface (top registers and requests that meet), where release 1.0's are
+stated beside them. The lookup count takes the enable as it stands at the
+count's edge, four cycles after ``lkup_valid``, since the enable that the
+resolver applies to the same lookup's result would have to be delayed by
+about 46 cycles in new registers (the latency of 50 cycles less the count's
+four).

@@ -18,27 +18,14 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 report_corner_timing ${stage}_before
 
+# The release's own dont-touch marks, which are put back at the end
+set held_insts [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? [$inst getName] : [continue]}}]
+set held_nets [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? [$net getName] : [continue]}}]
+
 record_routed
 set fill [save_fill]
 remove_fillers
 global_route -start_incremental
-
-# Every cell and net of the release is held, so that the repairs below can size
-# and buffer only the new cones. The release's own marks are put back at the end.
-set held_insts {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    lappend held_insts [$inst getName]
-  }
-  $inst setDoNotTouch 1
-}
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    lappend held_nets [$net getName]
-  }
-  $net setDoNotTouch 1
-}
 
 # registers of the release by name
 set registers [dict create]
@@ -54,38 +41,17 @@ foreach inst [$block getInsts] {
 
 # The old cones: every gate behind the changed registers' D pins up to other
 # registers, tile pins and ports. The D pins are opened first.
-set old_cells [dict create]
-set stack {}
+set old_nets {}
 foreach sink $::cone_sinks {
   set name [lindex $sink 0]
   if {![dict exists $registers $name]} {
     error "$stage: register $name is not in the routed top"
   }
   set iterm [[dict get $registers $name] findITerm D]
-  lappend stack [$iterm getNet]
+  lappend old_nets [$iterm getNet]
   $iterm disconnect
 }
-while {[llength $stack]} {
-  set net [lindex $stack end]
-  set stack [lrange $stack 0 end-1]
-  if {[cut_driver $net] ne ""} {
-    continue
-  }
-  set driver [net_driver $net]
-  if {$driver eq "NULL"} {
-    error "$stage: net [$net getName] of an old cone has no driver"
-  }
-  set inst [$driver getInst]
-  if {[dict exists $old_cells [$inst getName]]} {
-    continue
-  }
-  dict set old_cells [$inst getName] $inst
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend stack [$iterm getNet]
-    }
-  }
-}
+set old_cells [fan_in $old_nets]
 
 # Gates of the old cones that drive nothing any more are removed, from the
 # registers back. A gate that still drives other logic stays.
@@ -166,6 +132,25 @@ foreach sink $::cone_sinks {
   [[dict get $registers $name] findITerm D] connect [cone_net $key]
 }
 puts "$stage: [llength $removed] gates removed, [llength $added] added"
+
+# Every other cell and signal net of the release is held, so that the repairs
+# below size and buffer only the new cones and the changed registers' D pins.
+# The supply nets stay free, since global_connect skips a held net.
+set changed_registers [lmap sink $::cone_sinks {dict get $registers [lindex $sink 0]}]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] < 0 && [lsearch -exact $changed_registers $inst] < 0} {
+    $inst setDoNotTouch 1
+  }
+}
+set new_nets [dict values $nets]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[lsearch -exact $new_nets $net] < 0 || [cut_driver $net] ne ""} {
+    $net setDoNotTouch 1
+  }
+}
 
 # Each new gate starts at the mean of the pins that it connects to, registers
 # and kept gates as they stand and new gates as last placed.

@@ -28,7 +28,6 @@ if {[llength $registers] == 0} {
 
 # The fan-in of each register's D pin back to registers, tile pins and ports.
 # Each net of the cones is named by the cut that drives it or by a number.
-set cells [dict create]
 set net_keys [dict create]
 proc net_key {net} {
   global net_keys
@@ -40,39 +39,23 @@ proc net_key {net} {
   return [dict get $net_keys $name]
 }
 
-set stack {}
 set sinks {}
+set nets {}
 foreach inst $registers {
   set net [[$inst findITerm D] getNet]
   lappend sinks [list [register_name $inst] [net_key $net]]
-  lappend stack $net
+  lappend nets $net
 }
-while {[llength $stack]} {
-  set net [lindex $stack end]
-  set stack [lrange $stack 0 end-1]
-  if {[lindex [net_key $net] 0] ne "net"} {
-    continue
-  }
-  set driver [net_driver $net]
-  if {$driver eq "NULL"} {
-    error "cones: net [$net getName] has no driver"
-  }
-  set inst [$driver getInst]
-  if {[dict exists $cells [$inst getName]]} {
-    continue
-  }
+set cells [dict create]
+dict for {name inst} [fan_in $nets] {
   set pins {}
   foreach iterm [$inst getITerms] {
-    set pin_net [$iterm getNet]
-    if {[$iterm getSigType] in {POWER GROUND} || $pin_net eq "NULL"} {
-      continue
-    }
-    lappend pins [[$iterm getMTerm] getName] [net_key $pin_net]
-    if {[$iterm isInputSignal]} {
-      lappend stack $pin_net
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend pins [[$iterm getMTerm] getName] [net_key $net]
     }
   }
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] $pins]
+  dict set cells $name [list [[$inst getMaster] getName] $pins]
 }
 
 set cuts [lsort -unique [lmap key [dict values $net_keys] {expr {[lindex $key 0] eq "net" ? [continue] : $key}}]]

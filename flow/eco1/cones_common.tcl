@@ -34,3 +34,31 @@ proc cut_driver {net} {
   }
   return ""
 }
+
+# the gates behind nets, back to registers, tile pins and ports
+proc fan_in {nets} {
+  set cells [dict create]
+  set stack $nets
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[cut_driver $net] ne ""} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      error "net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[dict exists $cells [$inst getName]]} {
+      continue
+    }
+    dict set cells [$inst getName] $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend stack [$iterm getNet]
+      }
+    }
+  }
+  return $cells
+}
