@@ -93,16 +93,30 @@ $(ECO1_GDS): $(ECO1)/6_final.def $(ECO1)/klayout.lyt $(TILE_GDS)
 eco1-final: $(ECO1_GDS) $(ECO1)/6_final.spef $(ECO1)/6_final.v $(TOP_BUILD)/bumps.toml
 	cmp $(TOP_BUILD)/bumps.toml signoff/tsu_top.bumps.toml
 
-# sign-off of the ECO's top beside release 1.0's tile, whose own run the levels
-# check reads
-eco1-signoff: eco1-final $(ECO1)/1_synth.v $(ECO1_SRC)/design.json tile-handoff
-	signoff run signoff/tsu_top_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+# sign-off of the ECO's top beside release 1.0's tile, whose own whole run the
+# levels check reads
+$(BUILD)/signoff/tsu_tile/report.json: $(TILE_HANDOFF)/handoff.done
+	$(MAKE) --no-print-directory signoff-tile SIGNOFF_CORES=7
 
-# the new tests on release 1.0's RTL, which must fail
-eco1-bench-release: $(ECO1)/bench_release/design.json
-	! signoff run signoff/tsu_top_eco1.toml --only bench -D src=$(ECO1)/bench_release -j $(SIGNOFF_CORES) \
-	  --out $(ECO1)/bench_release/signoff > $(ECO1)/bench_release/signoff.log 2>&1
-	grep 'FAIL\|fail' $(ECO1)/bench_release/signoff.log | head -20
+eco1-signoff: eco1-final $(ECO1)/1_synth.v $(ECO1_SRC)/design.json $(BUILD)/signoff/tsu_tile/report.json
+	signoff run signoff/tsu_top_eco1.toml -j 14 $(SIGNOFF_FLAGS)
+
+# The patched bench on release 1.0's RTL: the new test must fail there, and so
+# must the ring run, whose model now counts error bit 4. Every other run passes.
+ECO1_RELEASE_FAILS := count_rules ring
+ECO1_BENCH_RELEASE := $(ECO1)/bench_release
+eco1-bench-release: $(ECO1_BENCH_RELEASE)/design.json
+	signoff run signoff/tsu_top_eco1.toml --only bench -D src=$(ECO1_BENCH_RELEASE) -j $(SIGNOFF_CORES) \
+	  --out $(ECO1_BENCH_RELEASE)/signoff > $(ECO1_BENCH_RELEASE)/signoff.log 2>&1 || true
+	jq -r '.checks.bench.items[] | select(.name | startswith("run/")) | "\(.status) \(.name)"' \
+	  $(ECO1_BENCH_RELEASE)/signoff/report.json > $(ECO1_BENCH_RELEASE)/runs.txt
+	cat $(ECO1_BENCH_RELEASE)/runs.txt
+	test $$(wc -l < $(ECO1_BENCH_RELEASE)/runs.txt) = $$(jq '.bench.plusargs | length' $(ECO1_BENCH_RELEASE)/design.json)
+	awk -v fails='$(ECO1_RELEASE_FAILS)' 'BEGIN { split(fails, names); for (i in names) expected["test=" names[i]] = 1 } \
+	  { split($$2, parts, /[\/,]/); want = (parts[2] in expected) ? "fail" : "pass"; \
+	    if ($$1 != want) { print "ECO1 BENCH ON RELEASE 1.0: " $$2 " should " want; bad = 1 } } \
+	  END { exit bad }' $(ECO1_BENCH_RELEASE)/runs.txt
+	echo "ECO1 BENCH ON RELEASE 1.0 PASS: $(ECO1_RELEASE_FAILS) fail there, every other run passes"
 
 # the project's own checks on the ECO's top
 ECO1_FLAT := $(ECO1)/flat_timing
