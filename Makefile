@@ -18,7 +18,7 @@ include flow/tile/tile.mk
 -include flow/flat_timing.mk
 -include flow/ir.mk
 
-.PHONY: help model formal ci ci-function-tile ci-function-top ci-early-tile ci-early-top ci-placed-tile tile top signoff \
+.PHONY: help model formal ci ci-function-tile ci-function-top ci-function-eco1 ci-early-tile ci-early-top ci-placed-tile tile top signoff \
 	signoff-tile signoff-top handoff
 
 help:
@@ -43,6 +43,10 @@ ci-function-tile:
 
 ci-function-top:
 	signoff run signoff/tsu_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/function_top
+
+# the ECO's patched RTL and bench
+ci-function-eco1: eco1-src
+	signoff run signoff/tsu_top_eco1.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/ci/function_eco1
 
 # constraints and taps before routing
 ci-early-tile: tile-gpl

@@ -8,7 +8,7 @@ logs=build/ci/logs
 rm -rf "$logs"
 mkdir -p "$logs"
 
-function_checks=(ci-function-tile ci-function-top)
+function_checks=(ci-function-tile ci-function-top ci-function-eco1)
 flow_checks=(tile-gpl check-floorplan ci-placed-tile ci-early-tile ci-early-top)
 
 run_stream() {

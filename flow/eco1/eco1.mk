@@ -130,4 +130,29 @@ eco1-checks: eco1-final
 	scripts/xcheck top --patch $(ECO1_RTL_PATCH) --tag top_eco1
 
 eco1: eco1-signoff
-	$(MAKE) --no-print-directory eco1-checks eco1-bench-release
+	$(MAKE) --no-print-directory eco1-checks eco1-bench-release eco1-handoff
+
+# hand-off set of the ECO's top, with release 1.0's tile views, one corner a session
+ECO1_HANDOFF := $(ECO1)/handoff
+$(ECO1_HANDOFF)/handoff.done: $(ECO1_GDS) $(ECO1)/6_final.spef $(ECO1)/6_final.v flow/top/views.tcl flow/scripts/liberty.tcl \
+    constraints/tsu_top.func.sdc constraints/tsu_top.shift.sdc constraints/tsu_top.common.sdc
+	rm -rf $(ECO1_HANDOFF)
+	mkdir -p $(ECO1_HANDOFF)/sdc
+	cp constraints/tsu_top.func.sdc $(ECO1_HANDOFF)/sdc/
+	grep -v '^ *set_driving_cell' constraints/tsu_top.common.sdc > $(ECO1_HANDOFF)/sdc/tsu_top.common.sdc
+	for corner in ss tt ff; do \
+	  TOP_IN=$(ECO1_ODB) TOP_SPEF=$(ECO1)/6_final.spef TOP_VT='$(TOP_VT)' TILE_VIEWS=$(TILE_VIEWS) \
+	  VIEW_SDC=$(ECO1_HANDOFF)/sdc/tsu_top.func.sdc VIEW_CORNER=$$corner VIEWS=$(ECO1_HANDOFF) \
+	  openroad -threads $(TOP_THREADS) -no_init -no_splash -exit flow/top/views.tcl \
+	    > $(ECO1)/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
+	rm -rf $(ECO1_HANDOFF)/sdc
+	$(MAKE) --no-print-directory handoff-sdc-top HANDOFF_SDC_TOP_ODB=$(ECO1_ODB) HANDOFF_SDC_TOP_SPEF=$(ECO1)/6_final.spef \
+	  HANDOFF_SDC_TOP_NETLIST=$(ECO1)/6_final.v HANDOFF_SDC_TOP_DIR=$(ECO1_HANDOFF)/sdc
+	cp $(ECO1_GDS) $(ECO1_HANDOFF)/tsu_top.gds
+	cp $(ECO1)/6_final.v $(ECO1_HANDOFF)/tsu_top.v
+	for corner in ss tt ff; do cp $(ECO1)/6_final.spef $(ECO1_HANDOFF)/tsu_top_$$corner.spef; done
+	cp $(ECO1_ODB) $(ECO1_HANDOFF)/tsu_top.odb
+	touch $@
+
+eco1-handoff: $(ECO1_HANDOFF)/handoff.done
