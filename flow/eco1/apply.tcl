@@ -56,6 +56,7 @@ set old_cells [fan_in $old_nets]
 # Gates of the old cones that drive nothing any more are removed, from the
 # registers back. A gate that still drives other logic stays.
 set removed {}
+set freed {}
 set swept 1
 while {$swept} {
   set swept 0
@@ -69,6 +70,8 @@ while {$swept} {
     }
     if {$loads == 0} {
       set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
+      set box [$inst getBBox]
+      lappend freed [list [$box yMin] [$box xMin] [$box xMax]]
       lappend removed [list $name [[$inst getMaster] getName]]
       odb::dbInst_destroy $inst
       dict unset old_cells $name
@@ -220,11 +223,12 @@ repair_timing -setup
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 join_regions
 legalize_changes
-restore_fill $fill
+set removed_fill [restore_fill $fill]
+set freed [concat $freed $removed_fill]
 global_connect
 
 reroute_changes $stage $::env(TOP_REPORTS)/${stage}_drc.rpt
-fill_gaps ${stage}_FILL_ $::env(TOP_ECO_FILL_CELLS)
+fill_freed $freed ${stage}_fill_ $::env(TOP_FILL_CELLS)
 global_connect
 check_placement -verbose
 
@@ -240,9 +244,15 @@ set changes [open $::env(TOP_REPORTS)/${stage}_changes.txt w]
 foreach item $removed {
   puts $changes "removed [lindex $item 0] [lindex $item 1]"
 }
+foreach item $removed_fill {
+  puts $changes "removed_fill [lindex $item 3] [lindex $item 4]"
+}
 foreach inst [changed_cells] {
   set name [$inst getName]
   set kind [expr {[dict exists $::eco_routed $name] ? "resized" : "added"}]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    set kind ${kind}_fill
+  }
   puts $changes "$kind $name [[$inst getMaster] getName]"
 }
 close $changes

@@ -69,7 +69,7 @@ $(ECO1_ODB) $(ECO1)/6_final.def &: $(ECO1)/cones.tcl $(TOP_FINAL_ODB) flow/eco1/
     flow/eco1/fill.tcl flow/scripts/eco_route.tcl flow/top/corners.tcl flow/top/timing.tcl flow/top/wire_rc.tcl \
     flow/scripts/liberty.tcl $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TOP_SDC) constraints/tsu_top.common.sdc
 	$(call eco1_openroad,flow/eco1/apply.tcl,TOP_IN=$(TOP_FINAL_ODB) TOP_OUT=$(ECO1_ODB) ECO_CONES=$< \
-	  ECO_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) TOP_ECO_FILL_CELLS='$(TOP_ECO_FILL_CELLS)',$(TOP_ROUTE_THREADS))
+	  ECO_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) TOP_FILL_CELLS='$(TOP_FILL_CELLS)',$(TOP_ROUTE_THREADS))
 	grep -q 'Number of violations = 0\.$$' $(ECO1)/logs/apply.log
 
 eco1-route: $(ECO1_ODB)
