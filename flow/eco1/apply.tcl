@@ -2,6 +2,22 @@ read_db $::env(TOP_IN)
 source [file join $::env(TOP_FLOW) corners.tcl]
 source [file join $::env(TOP_FLOW) timing.tcl]
 source [file join $::env(TOP_FLOW) .. scripts eco_route.tcl]
+
+# Clock nets keep their wires, since the release's trees were balanced on them.
+# A clock net routed again because it crossed a new gate moved hold by up to
+# 17 ps on the first routing of this stage. The router reaches the new gates'
+# pins around those wires.
+rename nets_over_cells nets_over_cells_all
+proc nets_over_cells {cells skip margin} {
+  set found [nets_over_cells_all $cells $skip $margin]
+  dict for {name net} $found {
+    if {[$net getSigType] eq "CLOCK" || [llength [lmap iterm [$net getITerms] {
+        expr {[[$iterm getMTerm] getSigType] eq "CLOCK" ? $iterm : [continue]}}]]} {
+      dict unset found $name
+    }
+  }
+  return $found
+}
 source [file join [file dirname [info script]] cones_common.tcl]
 source [file join [file dirname [info script]] fill.tcl]
 source $::env(ECO_CONES)
@@ -53,38 +69,170 @@ foreach sink $::cone_sinks {
 }
 set old_cells [fan_in $old_nets]
 
-# Gates of the old cones that drive nothing any more are removed, from the
-# registers back. A gate that still drives other logic stays.
-set removed {}
-set freed {}
-set swept 1
-while {$swept} {
-  set swept 0
-  dict for {name inst} $old_cells {
-    set loads 0
+# Signals that the cones share with the rest of the top: an input of a gate
+# that a register, tile pin or port drives through buffers and inverters only.
+# Each new gate takes such a signal from the net that fed the old cone of its
+# register, so the release's reset and enable trees keep their loads and the
+# drivers at their roots see no new wire.
+proc is_chain {master} {
+  return [regexp {^(BUF|HB|INV)} $master]
+}
+
+set db_chains [dict create]
+proc db_chain {net} {
+  global db_chains
+  set name [$net getName]
+  if {[dict exists $db_chains $name]} {
+    return [dict get $db_chains $name]
+  }
+  set chain ""
+  set cut [cut_driver $net]
+  set driver [net_driver $net]
+  if {$cut ne ""} {
+    set chain [list $cut 0]
+  } elseif {$driver ne "NULL" && [is_chain [[[$driver getInst] getMaster] getName]]} {
+    set inst [$driver getInst]
     foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL"} {
-        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-      }
-    }
-    if {$loads == 0} {
-      set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
-      set box [$inst getBBox]
-      lappend freed [list [$box yMin] [$box xMin] [$box xMax]]
-      lappend removed [list $name [[$inst getMaster] getName]]
-      odb::dbInst_destroy $inst
-      dict unset old_cells $name
-      foreach net $nets {
-        if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-          odb::dbNet_destroy $net
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set before [db_chain [$iterm getNet]]
+        if {$before ne ""} {
+          set inverts [string match INV* [[$inst getMaster] getName]]
+          set chain [list [lindex $before 0] [expr {[lindex $before 1] ^ $inverts}]]
         }
       }
-      set swept 1
+    }
+  }
+  dict set db_chains $name $chain
+  return $chain
+}
+
+set shared [dict create]
+foreach sink $::cone_sinks net $old_nets {
+  set name [lindex $sink 0]
+  dict for {cell inst} [fan_in [list $net]] {
+    if {[is_chain [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if {[$iterm isInputSignal] && $input ne "NULL"} {
+        set chain [db_chain $input]
+        if {$chain ne "" && ![dict exists $shared $name $chain]} {
+          dict set shared $name $chain $input
+        }
+      }
     }
   }
 }
-puts "$stage: [dict size $old_cells] gates of the old cones stay, since they drive other logic"
+
+# the same signals in the new cones
+set new_chains [dict create]
+set drivers [dict create]
+dict for {name cell} $::cone_cells {
+  lassign $cell master pins
+  foreach {pin key} $pins {
+    if {[[[$db findMaster $master] findMTerm $pin] getIoType] eq "OUTPUT"} {
+      dict lappend drivers $name $key
+    } else {
+      if {[lindex $key 0] ne "net"} {
+        dict set new_chains $key [list $key 0]
+      }
+    }
+  }
+}
+set grown 1
+while {$grown} {
+  set grown 0
+  dict for {name cell} $::cone_cells {
+    lassign $cell master pins
+    set output [lindex [dict get $drivers $name] 0]
+    if {![is_chain $master] || [dict exists $new_chains $output]} {
+      continue
+    }
+    foreach {pin key} $pins {
+      if {$key ne $output && [dict exists $new_chains $key]} {
+        set before [dict get $new_chains $key]
+        dict set new_chains $output [list [lindex $before 0] [expr {[lindex $before 1] ^ [string match INV* $master]}]]
+        set grown 1
+      }
+    }
+  }
+}
+
+# The first register, by name, that each new gate feeds: from each register's
+# D back through the gates that drive it.
+set driven_by [dict create]
+dict for {name outputs} $drivers {
+  foreach key $outputs {
+    dict set driven_by $key $name
+  }
+}
+set sink_of [dict create]
+foreach sink [lsort -index 0 $::cone_sinks] {
+  set pending [list [lindex $sink 1]]
+  while {[llength $pending]} {
+    set key [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {![dict exists $driven_by $key]} {
+      continue
+    }
+    set cell [dict get $driven_by $key]
+    if {[dict exists $sink_of $cell]} {
+      continue
+    }
+    dict set sink_of $cell [lindex $sink 0]
+    foreach {pin input} [lindex [dict get $::cone_cells $cell] 1] {
+      if {$input ni [dict get $drivers $cell]} {
+        lappend pending $input
+      }
+    }
+  }
+}
+
+# Each input of a new logic gate that carries a shared signal takes the old
+# cone's net. Buffers and inverters of the new cones that then drive nothing
+# are left out.
+set mapped [dict create]
+dict for {name cell} $::cone_cells {
+  lassign $cell master pins
+  if {[is_chain $master] || ![dict exists $sink_of $name]} {
+    continue
+  }
+  set register [dict get $sink_of $name]
+  foreach {pin key} $pins {
+    if {$key ni [dict get $drivers $name] && [dict exists $new_chains $key]
+        && [dict exists $shared $register [dict get $new_chains $key]]} {
+      dict set mapped $name/$pin [dict get $shared $register [dict get $new_chains $key]]
+    }
+  }
+}
+set required [dict create]
+foreach sink $::cone_sinks {
+  dict set required [lindex $sink 1] 1
+}
+set needed [dict create]
+set grown 1
+while {$grown} {
+  set grown 0
+  dict for {name cell} $::cone_cells {
+    if {[dict exists $needed $name]} {
+      continue
+    }
+    set outputs [dict get $drivers $name]
+    if {![llength [lmap key $outputs {expr {[dict exists $required $key] ? $key : [continue]}}]]} {
+      continue
+    }
+    dict set needed $name 1
+    set grown 1
+    foreach {pin key} [lindex $cell 1] {
+      if {$key ni $outputs && ![dict exists $mapped $name/$pin]} {
+        dict set required $key 1
+      }
+    }
+  }
+}
+puts "$stage: [dict size $mapped] gate inputs take a shared signal from the old cones' nets,\
+ [expr {[dict size $::cone_cells] - [dict size $needed]}] buffers and inverters of the new cones left out"
 
 # The new cones, with nets named by the cut that drives them in both netlists.
 # Cell and net names take a prefix, since the release's names differ.
@@ -122,11 +270,18 @@ proc cone_net {key} {
 set added {}
 set index 0
 dict for {name cell} $::cone_cells {
+  if {![dict exists $needed $name]} {
+    continue
+  }
   lassign $cell master pins
   set new_name [regsub {[^/]*$} $name ${stage}_[incr index]]
   set inst [odb::dbInst_create $block [$db findMaster $master] $new_name]
   foreach {pin key} $pins {
-    [$inst findITerm $pin] connect [cone_net $key]
+    if {[dict exists $mapped $name/$pin]} {
+      [$inst findITerm $pin] connect [dict get $mapped $name/$pin]
+    } else {
+      [$inst findITerm $pin] connect [cone_net $key]
+    }
   }
   lappend added $inst
 }
@@ -134,6 +289,40 @@ foreach sink $::cone_sinks {
   lassign $sink name key
   [[dict get $registers $name] findITerm D] connect [cone_net $key]
 }
+
+# Gates of the old cones that drive nothing any more are removed, from the
+# registers back. A gate that still drives other logic stays.
+set removed {}
+set freed {}
+set swept 1
+while {$swept} {
+  set swept 0
+  dict for {name inst} $old_cells {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      }
+    }
+    if {$loads == 0} {
+      set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
+      set box [$inst getBBox]
+      lappend freed [list [$box yMin] [$box xMin] [$box xMax]]
+      lappend removed [list $name [[$inst getMaster] getName]]
+      odb::dbInst_destroy $inst
+      dict unset old_cells $name
+      foreach net $nets {
+        if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+      set swept 1
+    }
+  }
+}
+puts "$stage: [dict size $old_cells] gates of the old cones stay, since they drive other logic or the new cones"
+
 puts "$stage: [llength $removed] gates removed, [llength $added] added"
 
 # Every other cell and signal net of the release is held, so that the repairs
