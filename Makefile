@@ -17,6 +17,7 @@ include flow/tile/tile.mk
 -include flow/checks.mk
 -include flow/flat_timing.mk
 -include flow/ir.mk
+-include flow/handoff.mk
 
 .PHONY: help model formal ci ci-function-tile ci-function-top ci-function-eco1 ci-early-tile ci-early-top ci-placed-tile tile top signoff \
 	signoff-tile signoff-top handoff
@@ -83,10 +84,12 @@ signoff:
 # read the activity of the sign-off runs, so make signoff comes first.
 HANDOFF := $(BUILD)/handoff
 
-handoff: tile-handoff top-handoff $(IR_TILES_RPT)
+handoff: tile-handoff top-handoff handoff-sdc $(IR_TILES_RPT)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/tsu_tile $(HANDOFF)/tsu_top $(HANDOFF)/ir
+	mkdir -p $(HANDOFF)/tsu_tile/sdc $(HANDOFF)/tsu_top/sdc $(HANDOFF)/ir
 	cp $(TILE_HANDOFF)/tsu_tile* $(TILE_FINAL_ODB) $(HANDOFF)/tsu_tile/
 	cp $(TOP_HANDOFF)/tsu_top* $(TOP_FINAL_ODB) $(HANDOFF)/tsu_top/
+	cp -r $(HANDOFF_SDC_TILE_DIR)/*.sdc $(HANDOFF_SDC_TILE_DIR)/source $(HANDOFF)/tsu_tile/sdc/
+	cp -r $(HANDOFF_SDC_TOP_DIR)/*.sdc $(HANDOFF_SDC_TOP_DIR)/source $(HANDOFF)/tsu_top/sdc/
 	cp $(BUILD)/ir_tiles/*.png $(BUILD)/ir_tiles/ir_tiles.rpt $(HANDOFF)/ir/
 	ls -l $(HANDOFF)/*

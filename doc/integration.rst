@@ -25,7 +25,8 @@ Netlist      Verilog of each level after routing, the tiles as instances in the
              top's netlist
 SPEF         Extracted parasitics of each level (ASAP7 has one set of
              extraction rules)
-SDC          The constraints of each mode (func, shift) of each level
+SDC          The constraints of each mode (func, shift) of each level as
+             committed, and a stand-alone copy of each for each corner
 ============ ==================================================================
 
 The Liberty views are written from the func constraints without their
@@ -33,6 +34,27 @@ driving cells, because the clock port's driving cell would be counted into
 every arc and make the view's hold times optimistic at the level above. The tile's LEF blocks
 M1 to M6 over the whole tile, so the top crosses a tile on M7 only.
 ``make tile-handoff`` collects the tile's views.
+
+The committed SDCs take their port budgets from the sign-off command's
+helper (``source /opt/signoff/sdc.tcl`` in ``tsu_tile.common.sdc`` and
+``tsu_top.common.sdc``), which a timer without that command cannot read.
+``make handoff-sdc`` therefore writes each mode's SDC again with
+``write_sdc`` from a session on the routed level, with the clocks propagated
+and each port budget bound to its reference register by ``-reference_pin``
+(``tsu_top.func.ss.sdc`` and so on in ``build/flow_top/handoff_sdc`` and
+``build/flow_tile/handoff_sdc``, the committed SDCs beside them in
+``source/``). The helper picks the register nearest the mean clock arrival
+at the corner that the session loads, and no register sits at the mean of
+all three, so there is one SDC for each corner, and each must be read at its
+own corner. The rule reads every written SDC back, on the database and on the
+netlist alone in ``sta``, and fails unless each endpoint's setup and hold
+slack in each path group is within 0.05 ps of what the committed SDC gives.
+
+In mode shift, a timer must read the CLK to GCLK arc of the kit's clock gates
+(ICGx*) without its condition ``(ENA) + (!ENA * SE)``. With the condition,
+OpenSTA passes no rising clock edge through a gate while ``scan_en`` is 1, and
+4,573 of the tile's 4,738 registers go untimed. The sign-off and
+``make handoff-sdc`` read the kit's SEQ libraries without it.
 
 Outline and layers
 ------------------
@@ -123,6 +145,70 @@ top mean  1013.6           768.3            625.6
 The port budgets count from the top registers' mean. The tiles' registers
 stand -7.6 to +13.2 ps from it in this run, within the 15 ps that the plan
 allows, and adjacent tiles within 13.2 ps.
+
+Clock path
+~~~~~~~~~~
+
+The stages from the ``clk`` port to a register of ``u_tile3``, whose
+registers stand nearest the top's mean, are given below as late arrivals at
+SS with the 5 % derate of the SDC, on the routed top and tile of the release
+run. ``make clock-stages`` lists them with ``flow/scripts/clock_stages.tcl``,
+one level a session: the top on its SPEF with the tile's view, and the tile
+on its own routed database and SPEF, with the view's SDC and the 10.3 ps
+slew that the top's tree brings to the tile pin. The top itself counts the tile's share as the
+view's insertion delay at that slew (357.4 ps), which the tile's register
+nearest its mean (``t3_data[237]``, 357.3 ps) confirms. Wire is the delay
+from the previous cell's output to the cell's input, and cell the delay from
+input to output, in ps.
+
+======================================================== ====================== ==== ===== =======
+Stage                                                    Cell                   Wire Cell  Arrival
+======================================================== ====================== ==== ===== =======
+``clk_root``, beside the port                            BUFx12_ASAP7_75t_L     4.8  27.0  31.8
+``clk_trunk_0`` to ``clk_trunk_5``                       6 x BUFx12_ASAP7_75t_L 56.5 218.2 306.3
+``clk_tiles``, middle of the row                         BUFx12_ASAP7_75t_L     10.5 43.1  360.0
+``clk_tree0_repeater_0`` and ``_1``                      2 x BUFx12_ASAP7_75t_L 16.8 72.2  449.0
+``clk_tree0``                                            BUFx12_ASAP7_75t_L     8.8  40.7  498.6
+``clk_tree01_repeater_0``                                BUFx12_ASAP7_75t_L     8.6  36.8  544.1
+``clk_tree01``                                           BUFx12_ASAP7_75t_L     7.0  38.1  589.2
+``clk_tree011_driver``                                   BUFx12_ASAP7_75t_L     8.5  33.4  631.1
+``clk_balance_153``                                      BUFx24_ASAP7_75t_L     0.2  24.9  656.2
+``u_tile3/clk``                                          tile pin               0.1  \-    656.3
+tile: ``port_buffer_01375``                              BUFx4_ASAP7_75t_R      0.0  42.9  699.3
+tile: ``clkbuf_0_net1375`` to ``clkbuf_leaf_6_net1375``  3 x BUFx12_ASAP7_75t_L 5.0  86.4  790.6
+tile: ``u_t3_gate.u_icg``                                ICGx1_ASAP7_75t_R      0.2  65.6  856.5
+tile: ``clkbuf_0_t3_clk`` to ``clkbuf_leaf_17_t3_clk``   3 x BUFx12_ASAP7_75t_L 15.2 135.8 1007.5
+tile: ``t3_data[237]`` clock pin                         register               6.1  \-    1013.6
+======================================================== ====================== ==== ===== =======
+
+Cells take 865.2 ps of the 1,013.6 ps and wires 148.4 ps. The top's share
+to the tile pin is 656.3 ps and the tile's 357.3 ps.
+
+The figures count from an ideal edge at the ``clk`` port, so the chip's own
+delay from its clock source to that port adds to them and is the chip's to
+budget. The port budgets count from the top registers' mean arrival, which
+is 1,013.6 ps after the edge at the port at SS, 768.3 ps at TT and 625.6 ps
+at FF, and not from the edge at the port. The chip's clock tree must
+therefore treat ``clk`` as a sink with that delay behind it (as the top's
+Liberty view does in its arcs) and balance the neighbours' registers against
+the block's registers, not against its port. The delay is longer than the
+889 ps period at SS, so a tree that balances to the port leaves the block's
+registers more than a full cycle after the neighbours' registers, which no
+port budget can absorb: a neighbour would capture ``res_*`` and the memory
+outputs before they are launched, and ``lkup_*``, ``upd_*`` and
+``mem_rd_data`` would change before the block's registers have taken the
+previous value.
+
+The delay falls by 388 ps from SS to FF, and a neighbour's tree will not
+scale alike. What the two clocks differ by at a boundary register comes out
+of the port budget, since the block's sign-off counts each budget from its
+mean with only the 27 ps setup and 8 ps hold uncertainty of the SDC. A chip
+timing run derates the block's insertion delay as well. At the SDC's 5 %,
+the 1,013.6 ps at SS moves by about 51 ps early and late, and a boundary
+path whose far end shares no clock path with the block after the ``clk``
+port sees that spread in full. In mode shift the
+delay is about a tenth of the 10 ns period, and the scan budgets count from
+the same mean.
 
 Resets and the first transfer
 -----------------------------

@@ -10,8 +10,8 @@ and applies inserts, moves and deletes from the table manager without letting
 any lookup see half of an update.
 
 The block is built in ASAP7 as eight identical hardened tiles under a top
-level, about 175,000 placed instances and no macros. Ports, field layouts,
-the register map and the outcome wherever requests meet are given in
+level, 198,647 placed instances (planned at about 175,000, see Size) and no
+macros. Ports, field layouts, the register map and the outcome wherever requests meet are given in
 :doc:`interface`, and the constants in ``rtl/tsu_pkg.sv``. This document gives
 the design behind them.
 
@@ -19,11 +19,15 @@ Levels, clocks and modes
 ------------------------
 
 ========= ========== =============================== ======================= ==============
-Level     Module     Instances                       Planned size            Signal layers
+Level     Module     Instances                       Size (placed, measured) Signal layers
 ========= ========== =============================== ======================= ==============
-tile      tsu_tile   u_tile0 to u_tile7 in tsu_top   about 20,000 instances  M1 to M6
-top       tsu_top    1                               about 15,000 of its own M1 to M7
+tile      tsu_tile   u_tile0 to u_tile7 in tsu_top   21,040 instances        M1 to M6
+top       tsu_top    1                               30,327 of its own       M1 to M7
 ========= ========== =============================== ======================= ==============
+
+The plan's sizes were 20,000 and 15,000 (175,000 in all), counted from the
+synthesized logic. The measured sizes include the hold, port and repair
+buffers and taps that the flow adds (see Size).
 
 M8 and M9 carry power only. Each level has a sign-off configuration
 (``signoff/tsu_tile.toml``, ``signoff/tsu_top.toml``), which includes the
@@ -685,7 +689,42 @@ INDEX_BITS  Status     Synthesized Placed cells Flops   Cell area   Run
 128         chosen     14,774      14,894       4,738   2,823       002
 =========== ========== =========== ============ ======= =========== =====
 
-The top's cell count is recorded in ``runs/`` after its first synthesis.
+The plan's 175,000 instances, 20,000 in each tile and 15,000 in the top,
+counted the synthesized logic. The routed release (run 043) places 198,647,
+13.5 % more: 21,040 in each tile and 30,327 in the top, taps included and
+fill aside. Its logic (flops, combinational cells, clock gates and tie
+cells) comes to 124,165 instances, 71 % of the plan. The other 74,482 are
+cells that the flow adds and the plan did not count. Hold buffers are the
+largest part. Each tile takes 3,702, most of them for about 1,100 input
+ports that need 50 to 75 ps of hold delay inside the tile, and the top
+takes 4,311, 3,900 of them on the nets outside its modules. The top also
+buffers 6,816 of its 6,845 signal ports, of which 5,976 are the tiles'
+memory ports that pass through it, and its rows across the L hold 3,510
+taps and end caps. The size of the design is therefore 198,647 instances in
+place of the planned 175,000. ``make size-report`` breaks it down as follows
+on a rebuild of the release, whose totals equal run 043's (design = 8 x
+tile + top).
+
+============================== ======= ======= ========
+Class                          Tile    Top     Design
+============================== ======= ======= ========
+Flops                          4,738   3,062   40,966
+Combinational logic            9,230   8,657   82,497
+Clock gates                    64      6       518
+Tie cells                      1       176     184
+Hold buffers                   3,702   4,311   33,927
+Port buffers                   1,138   6,816   15,920
+Repair cells                   939     3,335   10,847
+Clock tree buffers             508     454     4,518
+Taps and end caps              720     3,510   9,270
+Total                          21,040  30,327  198,647
+Fill and decap, not counted    46,045  114,804 483,164
+============================== ======= ======= ========
+
+Port buffers are those at the logic ports. The tile's buffers at ``clk`` and
+``ring_clk`` drive clock nets and count with the clock tree. Repair cells are
+the buffers of slew, capacitance and setup repair, and one cloned buffer in
+each level.
 
 Targets
 -------

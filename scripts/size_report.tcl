@@ -21,8 +21,68 @@ proc netlist_counts {path} {
   return [list $cells $blocks]
 }
 
+# Classes of the cells in a final database, by what the database records: the
+# master's type, the names that the flow's stages give what they add, the source
+# type (TIMING for what the resizer adds) and the nets of type CLOCK. Each test
+# stands alone, so a cell that two classes or none take is an error.
+set classes {
+  taps "taps and end caps"
+  ties "tie cells"
+  ports "port buffers"
+  hold "hold buffers"
+  clock_buffers "clock tree buffers"
+  clock_gates "clock gates"
+  repair "repair cells"
+  flops "flops"
+  logic "combinational logic"
+  fill "fill and decap"
+}
+# The top keeps the hierarchy of its synthesis, and the resizer names a cell
+# that it adds in a module after the module's path.
+set port_names {^(\S+/)?(port_buffer_\d+|input\d+|output\d+|scan_en_buffer\d*|scan_(in|out)\S*_buffer)$}
+set hold_names {^(\S+/)?(hold\d+|hold_pin_\d+_\d+)$}
+set repair_names {^(\S+/)?(place|load_slew|wire|rebuffer|split|max_cap|max_length|clone)\d+$}
+set flow_names "$port_names|$hold_names|$repair_names"
+
+proc cell_classes {inst} {
+  set master [$inst getMaster]
+  set type [$master getType]
+  set cell [$master getName]
+  set name [$inst getName]
+  set added [expr {[$inst getSourceType] eq "TIMING"}]
+  set clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+  }
+  set core [expr {$type eq "CORE"}]
+  set sequential [regexp {^(SDF|DFF|DHL|DLL)} $cell]
+  set gate [string match ICG* $cell]
+  set synthesized [expr {!$added && ![regexp $::flow_names $name]}]
+  set found {}
+  foreach {class test} {
+    taps {$type eq "CORE_WELLTAP"}
+    ties {$type in {CORE_TIEHIGH CORE_TIELOW}}
+    ports {$core && !$clock && [regexp $::port_names $name]}
+    hold {$core && !$clock && $added && [regexp $::hold_names $name]}
+    clock_buffers {$core && $clock && !$gate}
+    clock_gates {$core && $clock && $gate}
+    repair {$core && !$clock && $added && [regexp $::repair_names $name]}
+    flops {$core && !$clock && $synthesized && $sequential}
+    logic {$core && !$clock && $synthesized && !$sequential && !$gate}
+    fill {$type eq "CORE_SPACER"}
+  } {
+    if $test {
+      lappend found $class
+    }
+  }
+  return $found
+}
+
 # instances in a database: cells, of which taps and fill, hardened tiles, the
-# cells of each Vt (taps and fill aside) and the share of the core they cover
+# cells of each Vt (taps and fill aside), the share of the core they cover, the
+# cells of each class and the cells that no class or several took
 proc database_counts {path} {
   set db [odb::dbDatabase_create]
   odb::read_db $db $path
@@ -33,6 +93,8 @@ proc database_counts {path} {
   set blocks 0
   set logic_area 0.0
   set vt {L 0 R 0 SL 0}
+  set classes [dict map {class label} $::classes {expr 0}]
+  set unclassed {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -40,6 +102,12 @@ proc database_counts {path} {
       continue
     }
     incr cells
+    set found [cell_classes $inst]
+    if {[llength $found] == 1} {
+      dict incr classes $found
+    } else {
+      lappend unclassed "[$inst getName] ([$master getName]: [expr {[llength $found] ? [join $found {, }] : "no class"}])"
+    }
     if {[$master getType] eq "CORE_WELLTAP"} {
       incr taps
     } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
@@ -55,7 +123,7 @@ proc database_counts {path} {
     set core_area [expr {$core_area + [$box dx] * double([$box dy])}]
   }
   odb::dbDatabase_destroy $db
-  return [list $cells $taps $fill $blocks $vt [expr {100.0 * $logic_area / $core_area}]]
+  return [list $cells $taps $fill $blocks $vt [expr {100.0 * $logic_area / $core_area}] $classes $unclassed]
 }
 
 set counts {}
@@ -71,20 +139,48 @@ foreach {level stage variable} {tile synthesized TILE_SYNTH top synthesized TOP_
 }
 set slvt_limit 32.0
 set failed {}
+set breakdown {}
+set unclassed_levels {}
 foreach {level stage variable} {tile final TILE_FINAL top final TOP_FINAL} {
   set path [expr {[info exists ::env($variable)] ? $::env($variable) : ""}]
   if {![file exists $path]} {
     lappend missing "$level $stage ($variable=$path)"
     continue
   }
-  lassign [database_counts $path] cells taps fill blocks vt utilization
+  lassign [database_counts $path] cells taps fill blocks vt utilization level_classes unclassed
   dict set counts $level $stage [expr {$cells - $fill}]
+  dict set breakdown $level $level_classes
   dict set vts $level $vt
   puts [format "%-5s %-12s %8d instances, %d of them taps, and %d fill cells (%s)" \
     $level $stage [expr {$cells - $fill}] $taps $fill $path]
   set logic [tcl::mathop::+ {*}[dict values $vt]]
   puts [format "%-5s %-12s LVT %.1f %%, RVT %.1f %%, SLVT %.1f %% of %d cells, rows %.1f %% covered" \
     $level $stage {*}[lmap suffix {L R SL} {expr {100.0 * [dict get $vt $suffix] / $logic}}] $logic $utilization]
+
+  # every cell in exactly one class, and the classes add up to the counts above
+  foreach entry [lrange $unclassed 0 9] {
+    puts "$level $stage not in exactly one class: $entry"
+  }
+  set counted [expr {[tcl::mathop::+ {*}[dict values $level_classes]] - [dict get $level_classes fill]}]
+  if {[llength $unclassed] || $counted + [dict get $level_classes fill] != $cells || $counted != $cells - $fill} {
+    puts [format "%-5s %-12s %d cells in no class or several; the classes give %d instances and %d fill cells" \
+      $level $stage [llength $unclassed] $counted [dict get $level_classes fill]]
+    lappend unclassed_levels $level
+  }
+}
+
+# classes of both levels, and of the design with each tile copy counted
+if {[dict exists $counts tile final] && [dict exists $counts top final]} {
+  puts [format "%-22s %8s %8s %9s" class tile top design]
+  dict for {class label} $classes {
+    set tile [dict get $breakdown tile $class]
+    set top [dict get $breakdown top $class]
+    if {$class eq "fill"} {
+      puts [format "%-22s %8d %8d %9d" "total, fill aside" [dict get $counts tile final] [dict get $counts top final] \
+        [expr {$tiles * [dict get $counts tile final] + [dict get $counts top final]}]]
+    }
+    puts [format "%-22s %8d %8d %9d" $label $tile $top [expr {$tiles * $tile + $top}]]
+  }
 }
 
 foreach stage {synthesized final} {
@@ -139,6 +235,10 @@ foreach {level variable pattern} [list tile TILE_CHAINS {^chain \d+ clock (\S+) 
 
 if {[llength $missing]} {
   puts "size_report: missing [join $missing {, }]"
+  exit 1
+}
+if {[llength $unclassed_levels]} {
+  puts "size_report: cells outside exactly one class in [join $unclassed_levels { and }]"
   exit 1
 }
 if {[llength $failed]} {

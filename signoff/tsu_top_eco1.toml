@@ -148,7 +148,49 @@ reason = "read data and refusal are held in clk once the access is taken, and th
 [frozen]
 start = "$top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 changes the logic in front of two counters of the top's registers only: the rest of the released top keeps its cells, places, pins and clock trees"
+# The gates of the old cones that the ECO removes, as the stage's change list
+# (build/eco1/reports/eco1_changes.txt) names them.
+except = [
+  "u_top_regs._546_", "u_top_regs._548_", "u_top_regs._549_", "u_top_regs._550_",
+  "u_top_regs._552_", "u_top_regs._553_", "u_top_regs._554_", "u_top_regs._555_",
+  "u_top_regs._557_", "u_top_regs._558_", "u_top_regs._559_", "u_top_regs._560_",
+  "u_top_regs._562_", "u_top_regs._565_", "u_top_regs._566_", "u_top_regs._567_",
+  "u_top_regs._568_", "u_top_regs._569_", "u_top_regs._570_", "u_top_regs._571_",
+  "u_top_regs._572_", "u_top_regs._574_", "u_top_regs._575_", "u_top_regs._576_",
+  "u_top_regs._577_", "u_top_regs._578_", "u_top_regs._579_", "u_top_regs._580_",
+  "u_top_regs._581_", "u_top_regs._582_", "u_top_regs._583_", "u_top_regs._584_",
+  "u_top_regs._585_", "u_top_regs._586_", "u_top_regs._587_", "u_top_regs._588_",
+  "u_top_regs._589_", "u_top_regs._591_", "u_top_regs._592_", "u_top_regs._593_",
+  "u_top_regs._594_", "u_top_regs._595_", "u_top_regs._596_", "u_top_regs._597_",
+  "u_top_regs._598_", "u_top_regs._599_", "u_top_regs._600_", "u_top_regs._601_",
+  "u_top_regs._603_", "u_top_regs._604_", "u_top_regs._606_", "u_top_regs._607_",
+  "u_top_regs._608_", "u_top_regs._609_", "u_top_regs._610_", "u_top_regs._612_",
+  "u_top_regs._613_", "u_top_regs._614_", "u_top_regs._663_", "u_top_regs._664_",
+  "u_top_regs._665_", "u_top_regs._666_", "u_top_regs._667_", "u_top_regs._668_",
+  "u_top_regs._669_", "u_top_regs._670_", "u_top_regs._672_", "u_top_regs._673_",
+  "u_top_regs._674_", "u_top_regs._675_", "u_top_regs._676_", "u_top_regs._677_",
+  "u_top_regs._679_", "u_top_regs._680_", "u_top_regs._682_", "u_top_regs._683_",
+  "u_top_regs._685_", "u_top_regs._686_", "u_top_regs._687_", "u_top_regs._689_",
+  "u_top_regs._690_", "u_top_regs._691_", "u_top_regs._692_", "u_top_regs._694_",
+  "u_top_regs._695_", "u_top_regs._696_", "u_top_regs._697_", "u_top_regs._698_",
+  "u_top_regs._700_", "u_top_regs._701_", "u_top_regs._702_", "u_top_regs._703_",
+  "u_top_regs._704_", "u_top_regs._705_", "u_top_regs._706_", "u_top_regs._707_",
+  "u_top_regs._709_", "u_top_regs._710_", "u_top_regs._711_", "u_top_regs._712_",
+  "u_top_regs._713_", "u_top_regs._714_", "u_top_regs._715_", "u_top_regs._716_",
+  "u_top_regs._717_", "u_top_regs._718_", "u_top_regs._719_", "u_top_regs._720_",
+  "u_top_regs._721_", "u_top_regs._722_", "u_top_regs._723_", "u_top_regs._724_",
+  "u_top_regs._725_", "u_top_regs._726_", "u_top_regs._727_", "u_top_regs._728_",
+  "u_top_regs._729_", "u_top_regs._730_", "u_top_regs._731_", "u_top_regs._732_",
+  "u_top_regs._733_", "u_top_regs._734_", "u_top_regs._735_", "u_top_regs._736_",
+  "u_top_regs._737_", "u_top_regs._738_", "u_top_regs._739_", "u_top_regs._740_",
+  "u_top_regs._741_", "u_top_regs._742_", "u_top_regs._743_", "u_top_regs._744_",
+  "u_top_regs._745_", "u_top_regs._746_", "u_top_regs._747_", "u_top_regs._748_",
+  "u_top_regs._749_", "u_top_regs._750_", "u_top_regs._751_", "u_top_regs._752_",
+  "u_top_regs._753_", "u_top_regs._754_", "u_top_regs._755_", "u_top_regs._756_",
+  "u_top_regs._757_", "u_top_regs._758_", "u_top_regs._759_", "u_top_regs._770_",
+  "u_top_regs._776_", "u_top_regs._777_", "u_top_regs._778_", "u_top_regs.place12378"
+]
+reason = "ECO 1 changes the logic in front of two counters of the top's registers only: the rest of the released top keeps its cells, places, pins and clock trees, and the excepted cells are the gates of the two counters' old cones, which the new cones replace"
 
 # The change's size, from synthesis of the patched RTL: 179 gates in the 48
 # changed registers' cones, against 181 in release 1.0's netlist, where the
