@@ -416,17 +416,27 @@ set removed_fill [restore_fill $fill]
 set freed [concat $freed $removed_fill]
 global_connect
 
-reroute_changes $stage $::env(TOP_REPORTS)/${stage}_drc.rpt
-fill_freed $freed ${stage}_fill_ $::env(TOP_FILL_CELLS)
-global_connect
-check_placement -verbose
-
+# The release's own marks are put back before routing, since the detailed
+# router leaves a held net unrouted: the first routing of this form left 98
+# opens on held nets whose wires it had taken out.
 foreach inst [$block getInsts] {
   $inst setDoNotTouch [expr {[$inst getName] in $held_insts}]
 }
 foreach net [$block getNets] {
   $net setDoNotTouch [expr {[$net getName] in $held_nets}]
 }
+
+reroute_changes $stage $::env(TOP_REPORTS)/${stage}_drc.rpt
+set unrouted [lmap net [$block getNets] {
+  expr {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 ? [$net getName] : [continue]}
+}]
+if {[llength $unrouted]} {
+  error "$stage: [llength $unrouted] nets left without wires: [lrange $unrouted 0 9]"
+}
+fill_freed $freed ${stage}_fill_ $::env(TOP_FILL_CELLS)
+global_connect
+check_placement -verbose
+
 
 # change list
 set changes [open $::env(TOP_REPORTS)/${stage}_changes.txt w]
