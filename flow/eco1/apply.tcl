@@ -7,6 +7,29 @@ source [file join $::env(TOP_FLOW) .. scripts eco_route.tcl]
 # A clock net routed again because it crossed a new gate moved hold by up to
 # 17 ps on the first routing of this stage. The router reaches the new gates'
 # pins around those wires.
+#
+# The released top keeps no global routes for most nets (its post-route stage
+# cleared them), and the incremental global router routes only nets whose
+# pins changed. Each net taken for its metal over a new gate and left without
+# guides therefore gets guides over its pins' box, one gcell wider, on M1 to
+# M4.
+proc box_guides {net} {
+  set tech [[ord::get_db] getTech]
+  set grid [[ord::get_db_block] getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  set box [$net getTermBBox]
+  set x0 [expr {([$box xMin] / $step_x - 1) * $step_x}]
+  set y0 [expr {([$box yMin] / $step_y - 1) * $step_y}]
+  set x1 [expr {([$box xMax] / $step_x + 2) * $step_x}]
+  set y1 [expr {([$box yMax] / $step_y + 2) * $step_y}]
+  foreach {layer via} {M1 M2 M2 M3 M3 M4 M4 M4} {
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+}
+
 rename nets_over_cells nets_over_cells_all
 proc nets_over_cells {cells skip margin} {
   set found [nets_over_cells_all $cells $skip $margin]
@@ -14,6 +37,8 @@ proc nets_over_cells {cells skip margin} {
     if {[$net getSigType] eq "CLOCK" || [llength [lmap iterm [$net getITerms] {
         expr {[[$iterm getMTerm] getSigType] eq "CLOCK" ? $iterm : [continue]}}]]} {
       dict unset found $name
+    } elseif {$margin < 0.5 && [llength [$net getGuides]] == 0} {
+      box_guides $net
     }
   }
   return $found
