@@ -12,7 +12,7 @@ ECO1_GDS := $(ECO1)/6_final.gds
 ECO1_SIGNOFF := build/signoff/tsu_top_eco1
 ECO1_SOURCES := $(sort design.json $(TOP_RTL) $(shell jq -r '.bench.files[], .model' design.json))
 
-.PHONY: eco1 eco1-src eco1-synth eco1-route eco1-final eco1-signoff eco1-bench-release eco1-checks eco1-handoff
+.PHONY: eco1 eco1-src eco1-synth eco1-route eco1-final eco1-signoff eco1-bench-release eco1-checks eco1-clocks eco1-handoff
 
 # A copy of the sources with the patches applied, and its file list with the
 # copy's paths. The bench patch alone on release 1.0's RTL gives a second copy,
@@ -123,11 +123,15 @@ ECO1_FLAT := $(ECO1)/flat_timing
 eco1-checks: eco1-final
 	$(MAKE) --no-print-directory flat-timing FLAT_TIMING=$(ECO1_FLAT) FLAT_TOP_NETLIST=$(ECO1)/6_final.v \
 	  FLAT_TOP_SPEF=$(ECO1)/6_final.spef
-	$(call top_clock_report,$(ECO1_ODB),eco1,TOP_SPEF=$(ECO1)/6_final.spef)
+	$(MAKE) --no-print-directory eco1-clocks
 	IR_TILE_ACTIVITY=$(IR_TILE_ACTIVITY) IR_TOP_ACTIVITY=$(ECO1_SIGNOFF)/activity/activity.tcl \
 	  scripts/ir_drop --top-odb $(ECO1_ODB) --top-spef $(ECO1)/6_final.spef --out $(ECO1)/ir_tiles
 	scripts/scan_shift_sim top --odb $(ECO1_ODB) --tag top_eco1
 	scripts/xcheck top --patch $(ECO1_RTL_PATCH) --tag top_eco1
+
+# the tile balance of the ECO's top at SS, TT and FF
+eco1-clocks: $(ECO1)/6_final.spef
+	$(call top_clock_report,$(ECO1_ODB),eco1,TOP_SPEF=$(ECO1)/6_final.spef)
 
 eco1: eco1-signoff
 	$(MAKE) --no-print-directory eco1-checks eco1-bench-release eco1-handoff
