@@ -437,3 +437,14 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
      - 0
      - n/a
      - the routed DEFs of both levels, every sign-off figure, flat timing, clock report, IR and size reports are identical to run 043's; 13 of 13 steps pass; make handoff reused the IR report (2 s); see the record
+   * - 045
+     - tsu_top (ECO 1)
+     - 18acc57
+     - release 1.0 rebuilt on a new machine, then ECO 1 on its routed top: patched synthesis, cone swap, incremental route (four forms), sign-off of tsu_top_eco1 with the release bars
+     - +8.4 (ECO sign-off, SS)
+     - 0
+     - +9.1 (ECO sign-off, FF)
+     - 0
+     - 0
+     - 3,192.6 (top)
+     - release 1.0 rebuilt gives run 043's tile sign-off and top post-route figures; the ECO adds 167 gates, removes 152, reroutes 356 nets; flat timing SS func setup +0.5 ps, FF func hold +1.0 ps; see the record

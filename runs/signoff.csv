@@ -37,3 +37,22 @@ tsu_top,setup_slack_ns,0.008827
 tsu_top,synth_cells,13293
 tsu_top,timed_endpoints,33124
 tsu_top,wire_length_um,446625
+tsu_top_eco1,bench_commits,73
+tsu_top_eco1,bench_cycles,37434
+tsu_top_eco1,bench_latency_cycles,50
+tsu_top_eco1,bench_lookups_per_cycle,1
+tsu_top_eco1,bench_workload_end_ns,32850
+tsu_top_eco1,bench_workload_start_ns,29290
+tsu_top_eco1,cell_area_um2,3192.58
+tsu_top_eco1,core_area_um2,111158
+tsu_top_eco1,die_area_um2,112198
+tsu_top_eco1,excepted_endpoints,388
+tsu_top_eco1,exceptions,8
+tsu_top_eco1,hold_slack_ns,0.00908
+tsu_top_eco1,max_delays_ns,0.889
+tsu_top_eco1,period_ns,0.889
+tsu_top_eco1,power_mw,113.199
+tsu_top_eco1,setup_slack_ns,0.008409
+tsu_top_eco1,synth_cells,13276
+tsu_top_eco1,timed_endpoints,33124
+tsu_top_eco1,wire_length_um,446999

@@ -20,6 +20,59 @@ the routed top of the release run (run 043, commit b636af9,
 
 ## Status
 
+| release | commit | what it is | how to build | figures from |
+|---|---|---|---|---|
+| 1.1 (in sign-off) | not yet declared | release 1.0 with ECO 1 on the routed top (error bit 4 counted, lookup count held while lookups are disabled); tile unchanged | `make eco1 SIGNOFF_FLAGS=--release` (builds release 1.0's databases first if needed) | run 045 |
+| 1.0 | b636af9 | the frozen RTL, both levels signed off | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, at b636af9 or at any later commit (rtl/, tb/, model/, constraints and the flow's scripts are unchanged since) | run 043 |
+
+**Release 1.1** is in sign-off and not yet declared. ECO 1 changes two rules of the top's
+registers (the interface's top registers and requests that meet): the
+update error count also counts error bit 4, by two when a message's error
+meets it at one edge, and the lookup count takes a lookup only while the
+lookup enable reads 1 at the count's edge. It is made as an ECO on release
+1.0's routed top: the RTL and bench changes are patches in `eco/eco1/`, the
+stage `flow/eco1/apply.tcl` swaps the cones of the 48 changed registers in
+the released database, and `signoff/tsu_top_eco1.toml` signs it off with the
+top's locked limits and a `[frozen]` table against the released top. Run
+045 (`runs/045-eco1.rst`, at commit 9259471's flow with the ECO stage of
+the commits after it) gives its figures so far:
+
+- ECO sign-off: the whole run of `signoff/tsu_top_eco1.toml` with the
+  release bars had not ended when this was written; every check that had
+  ended passed: lock, design, bench, coverage, mutants, RTL, equivalence of
+  the routed netlist with the patched RTL's synthesis, gate-level
+  simulation, structure, crossings, `[frozen]`, placement, macros, grid,
+  routing, power, IR, DRC, LVS, corners, parasitics, slack and electrical
+  (antenna and rebuilt not applicable, as in release 1.0's run). A run of
+  the figure checks with `--record` (bench, size, placement, routing, power,
+  slack, constrained, exceptions, SDC audit; all passed) wrote the ECO's rows
+  of `runs/signoff.csv`: setup +8.4 ps at SS, hold +9.1 ps at FF, power
+  113.2 mW. The ECO adds 167 cells, removes 152 (excepted in `[frozen]`),
+  resizes and moves none. The tile's whole sign-off run of the same build
+  with the release bars passes beside it (SIGNOFF PASS, 28 passed, record
+  21 of 21).
+- Own checks on the ECO's top with release 1.0's tile: flat timing passes at
+  SS and FF in func and shift (setup +0.5 ps at SS func, hold +1.0 ps at FF
+  func, against +0.6 and +0.9 ps in release 1.0), the clock report misses no
+  limit at SS, TT or FF (tiles -0.1 to +13.1 ps from the top's mean at SS),
+  IR per tile instance at 1.25 times passes (worst 2.212 %, u_tile0 VSS, as
+  in release 1.0), and the scan shift simulation (all chains) and the
+  four-state reset simulation of the patched RTL pass.
+- Bench: the new run `count_rules` passes on the patched RTL and fails on
+  release 1.0's, where `ring` also fails since its model now counts bit 4
+  (`make eco1-bench-release`).
+- Release 1.0 rebuilt on this machine first gave run 043's figures (tile
+  sign-off setup +9.8 ps, hold +0.9 ps; top post-route stage setup 8.3 ps,
+  hold 9.3 ps, tiles +0.0 to +13.2 ps). Its files (`rtl/`, `tb/`, `model/`,
+  the constraints, the flow's scripts, `signoff/tsu_top.toml`) are
+  unchanged, so release 1.0 still builds with `make signoff`.
+- Hand-off: `make eco1` builds the ECO's set in `build/eco1/handoff` (GDS,
+  LEF, Liberty at SS, TT and FF, netlist, SPEF, the routed database, and
+  stand-alone SDCs of each mode and corner beside the source SDCs).
+- Open and noticed: 130 of the 356 rerouted nets have no changed pin (their
+  first metal lies over a new gate, whose pins the router cannot reach under
+  it); see the record.
+
 **Release 1.0** is commit b636af9, and the figures below come from its
 release run (run 043, `runs/043-release.rst`): `make signoff
 SIGNOFF_FLAGS=--release` in a clean clone, from an empty `build/`, in one
@@ -92,7 +145,7 @@ needs Rumur (Debian package `rumur`) and is not part of CI.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, run by `.ci/run`: lock, design, bench and coverage at both levels, mutants at the top, the tile through global placement with its floorplan, supply and macro checks, and the early sign-off run of both levels |
+| `make ci` | the landing checks, run by `.ci/run`: lock, design, bench and coverage at both levels, mutants at the top, lock, design and bench on ECO 1's patched sources, the tile through global placement with its floorplan, supply and macro checks, and the early sign-off run of both levels |
 | `make tile` | the tile from synthesis to GDS, views and hand-off set |
 | `make top` | the top from synthesis to GDS and its hand-off set, on the tile's views |
 | `make handoff` | after `make signoff`: the hand-off set of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), the routed databases and the IR maps at 1.25 times the virus power (those of `make signoff` unless older than their inputs), in `build/handoff` |
@@ -105,6 +158,10 @@ needs Rumur (Debian package `rumur`) and is not part of CI.
 | `make ir-tiles` | static IR drop of each tile instance at 1.25 times the virus power, with IR maps |
 | `make size-report` | instances per level and in total, Vt shares and chain lengths |
 | `make model` | the Rumur models of the update protocol |
+| `make handoff-sdc` | stand-alone SDCs of each level, mode and corner, written by `write_sdc` on the routed database and held to the source SDC's slack at every endpoint |
+| `make clock-stages` | the clock path's stages from `clk` to a tile register at SS, for the integration notes |
+| `make eco1` | release 1.1: synthesis of the patched RTL, the ECO stage on release 1.0's routed top (built first if missing), the ECO's sign-off run beside the tile's, its own checks (flat timing, clock report, IR per tile instance, scan shift, four-state), the patched bench on release 1.0's RTL, and its hand-off set in `build/eco1/handoff` |
+| `make eco1-bench-release` | the patched bench on release 1.0's RTL, where the new run `count_rules` (and `ring`, whose model counts bit 4) must fail and the rest pass |
 
 `build/` holds every generated file and is never committed.
 
