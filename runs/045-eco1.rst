@@ -178,17 +178,32 @@ Sign-off of ``signoff/tsu_top_eco1.toml``. A run of the figure checks with
 ``--record`` (bench, size, placement, routing, power, slack, constrained,
 exceptions, SDC audit) passed all nine and wrote the ECO's 19 rows of
 ``runs/signoff.csv`` (its SDC audits took 87 minutes). The whole run with
-the release bars was started beside it; every check it had ended passed
-(lock, design, bench, coverage, mutants, RTL, equivalence with the patched
-RTL's synthesis, gate-level simulation, structure, crossings, frozen,
-placement, macros, grid, routing, power, IR, DRC, LVS, corners,
-parasitics, slack, electrical; antenna and rebuilt not applicable), and
-its SDC audits (clocks, sdc, constrained, exceptions) and the project checks
-(levels, goals, faults, record) had not ended when this record was written.
+the release bars, started beside it (``--out
+build/signoff/tsu_top_eco1_release``, 86 minutes, most of it the SDC
+audits), gave::
+
+  PASS  frozen       7 of 7 items passed, 84 s
+  PASS  equiv        6 of 6 items passed, 168 s
+  PASS  drc          3 of 3 items passed, 1030 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS tsu_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+with setup 8.409 ps (SS func), 234.3 ps (SS shift), hold 9.080 ps (FF), IR
+1.44 %, mutants 30 of 30 and 19 of 20 control, and the [frozen] figures
+cells_added 167, cells_removed 152, cells_resized 0, cells_moved 0,
+nets_rerouted 506 (the command counts every net whose wires differ from the
+start's, the stage 356 that it took out).
 
 What failed or went unchecked
 -----------------------------
 
+- ``make eco1`` was not run as one invocation from an empty build: its
+  steps ran as their own make targets on the release databases built just
+  before, the stage four times, and the whole sign-off run with ``--out``
+  in a folder of its own beside the ``--record`` run of the figure checks
+  (the command takes ``--release`` and ``--record`` only in runs of their
+  own).
 - The DEFs of the rebuilt release could not be compared with run 043's
   byte for byte (that machine's build is gone); the post-route stage's
   lines and the tile's sign-off figures are equal to run 043's, and the

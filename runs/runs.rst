@@ -440,7 +440,7 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
    * - 045
      - tsu_top (ECO 1)
      - 18acc57
-     - release 1.0 rebuilt on a new machine, then ECO 1 on its routed top: patched synthesis, cone swap, incremental route (four forms), sign-off of tsu_top_eco1 with the release bars
+     - release 1.0 rebuilt on a new machine, then ECO 1 on its routed top: patched synthesis, cone swap, incremental route (four forms), sign-off of tsu_top_eco1 with the release bars: SIGNOFF PASS, 31 passed, record 21 of 21
      - +8.4 (ECO sign-off, SS)
      - 0
      - +9.1 (ECO sign-off, FF)

@@ -22,10 +22,10 @@ the routed top of the release run (run 043, commit b636af9,
 
 | release | commit | what it is | how to build | figures from |
 |---|---|---|---|---|
-| 1.1 (in sign-off) | not yet declared | release 1.0 with ECO 1 on the routed top (error bit 4 counted, lookup count held while lookups are disabled); tile unchanged | `make eco1 SIGNOFF_FLAGS=--release` (builds release 1.0's databases first if needed) | run 045 |
+| 1.1 | RELEASE11 | release 1.0 with ECO 1 on the routed top (error bit 4 counted, lookup count held while lookups are disabled); tile unchanged | `make eco1 SIGNOFF_FLAGS=--release` (builds release 1.0's databases first if needed) | run 045 |
 | 1.0 | b636af9 | the frozen RTL, both levels signed off | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, at b636af9 or at any later commit (rtl/, tb/, model/, constraints and the flow's scripts are unchanged since) | run 043 |
 
-**Release 1.1** is in sign-off and not yet declared. ECO 1 changes two rules of the top's
+**Release 1.1** is commit RELEASE11. ECO 1 changes two rules of the top's
 registers (the interface's top registers and requests that meet): the
 update error count also counts error bit 4, by two when a message's error
 meets it at one edge, and the lookup count takes a lookup only while the
@@ -34,23 +34,19 @@ lookup enable reads 1 at the count's edge. It is made as an ECO on release
 stage `flow/eco1/apply.tcl` swaps the cones of the 48 changed registers in
 the released database, and `signoff/tsu_top_eco1.toml` signs it off with the
 top's locked limits and a `[frozen]` table against the released top. Run
-045 (`runs/045-eco1.rst`, at commit 9259471's flow with the ECO stage of
-the commits after it) gives its figures so far:
+045 (`runs/045-eco1.rst`, ECO stage of commit 18acc57) gives its figures:
 
-- ECO sign-off: the whole run of `signoff/tsu_top_eco1.toml` with the
-  release bars had not ended when this was written; every check that had
-  ended passed: lock, design, bench, coverage, mutants, RTL, equivalence of
-  the routed netlist with the patched RTL's synthesis, gate-level
-  simulation, structure, crossings, `[frozen]`, placement, macros, grid,
-  routing, power, IR, DRC, LVS, corners, parasitics, slack and electrical
-  (antenna and rebuilt not applicable, as in release 1.0's run). A run of
-  the figure checks with `--record` (bench, size, placement, routing, power,
-  slack, constrained, exceptions, SDC audit; all passed) wrote the ECO's rows
-  of `runs/signoff.csv`: setup +8.4 ps at SS, hold +9.1 ps at FF, power
-  113.2 mW. The ECO adds 167 cells, removes 152 (excepted in `[frozen]`),
-  resizes and moves none. The tile's whole sign-off run of the same build
-  with the release bars passes beside it (SIGNOFF PASS, 28 passed, record
-  21 of 21).
+- Signed off by the sign-off command: `signoff/tsu_top_eco1.toml` with the
+  release bars gives **SIGNOFF PASS** (31 passed, record 21 of 21; setup
+  +8.4 ps at SS func, +234.3 ps at SS shift, hold +9.1 ps at FF, IR 1.44 %,
+  DRC and LVS clean), with `[frozen]` passing (ports, pins, pin order,
+  outline, clock trees, and placement with the 152 removed gates of the old
+  cones excepted), its goals met (167 cells added, 152 removed, none resized
+  or moved, 506 nets rerouted by the command's count), equivalence of the
+  routed netlist with the patched RTL's synthesis, and bench, coverage,
+  mutants (30 of 30, 19 of 20 control) and gate-level simulation on the
+  patched RTL. The tile's whole sign-off run of the same build with the
+  release bars passes beside it (SIGNOFF PASS, 28 passed, record 21 of 21).
 - Own checks on the ECO's top with release 1.0's tile: flat timing passes at
   SS and FF in func and shift (setup +0.5 ps at SS func, hold +1.0 ps at FF
   func, against +0.6 and +0.9 ps in release 1.0), the clock report misses no
