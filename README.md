@@ -22,10 +22,10 @@ the routed top of the release run (run 043, commit b636af9,
 
 | release | commit | what it is | how to build | figures from |
 |---|---|---|---|---|
-| 1.1 | RELEASE11 | release 1.0 with ECO 1 on the routed top (error bit 4 counted, lookup count held while lookups are disabled); tile unchanged | `make eco1 SIGNOFF_FLAGS=--release` (builds release 1.0's databases first if needed) | run 045 |
+| 1.1 | 227152a | release 1.0 with ECO 1 on the routed top (error bit 4 counted, lookup count held while lookups are disabled); tile unchanged | `make eco1 SIGNOFF_FLAGS=--release` (builds release 1.0's databases first if needed) | run 045 |
 | 1.0 | b636af9 | the frozen RTL, both levels signed off | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, at b636af9 or at any later commit (rtl/, tb/, model/, constraints and the flow's scripts are unchanged since) | run 043 |
 
-**Release 1.1** is commit RELEASE11. ECO 1 changes two rules of the top's
+**Release 1.1** is commit 227152a. ECO 1 changes two rules of the top's
 registers (the interface's top registers and requests that meet): the
 update error count also counts error bit 4, by two when a message's error
 meets it at one edge, and the lookup count takes a lookup only while the
