@@ -64,9 +64,10 @@
       "+test=resets +seed=6",
       "+test=ring +seed=7",
       "+test=updates +seed=8",
-      "+test=updates +seed=9",
       "+test=ring_resets +seed=10",
-      "+test=neighbours +seed=11"
+      "+test=neighbours +seed=11",
+      "+test=count_rules +seed=12",
+      "+test=reset_handshake +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

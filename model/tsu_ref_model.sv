@@ -66,6 +66,14 @@ package tsu_ref_model_pkg;
     way_entry_t entry;
   } change_t;
 
+  // a write of the lookup enable, between the edge its request was handed over and the edge its
+  // response came back
+  typedef struct {
+    longint sent;
+    longint answered;
+    bit value;
+  } enable_write_t;
+
   function automatic longint larger(longint a, longint b);
     return a > b ? a : b;
   endfunction
@@ -210,10 +218,15 @@ package tsu_ref_model_pkg;
     int committed;
     logic [4:0] error_bits;
     int error_count;
-    // a refused write of C sets error bit 4 but is not counted, so the count has no slack
-    int error_count_slack;
     int commit_count;
     logic [31:0] lookup_count;
+
+    // A lookup that meets a write of the enable in flight may be counted or not, so the count may
+    // read up to lookup_count_slack above lookup_count.
+    int lookup_count_slack;
+    longint lookups_to_count [$];
+    enable_write_t enable_writes [$];
+    bit count_enable;
 
     // open batch
     bit batch_open;
@@ -275,9 +288,12 @@ package tsu_ref_model_pkg;
       committed = 0;
       error_bits = '0;
       error_count = 0;
-      error_count_slack = 0;
       commit_count = 0;
       lookup_count = '0;
+      lookup_count_slack = 0;
+      lookups_to_count.delete();
+      enable_writes.delete();
+      count_enable = 0;
       batch_open = 0;
       parity = 0;
       batch_inserts = 0;
@@ -499,6 +515,10 @@ package tsu_ref_model_pkg;
     // one message may break several rules, and it is counted once
     function void flag_errors(logic [4:0] bits);
       error_bits |= bits;
+      count_error();
+    endfunction
+
+    function void count_error();
       if (error_count < 16'hffff)
         error_count++;
     endfunction
@@ -781,7 +801,10 @@ package tsu_ref_model_pkg;
         REG_UPDATE_ERROR: return {27'b0, error_bits};
         REG_ERROR_COUNT: return {16'b0, 16'(error_count)};
         REG_COMMIT_COUNT: return {16'b0, 16'(commit_count)};
-        REG_LOOKUP_COUNT: return lookup_count;
+        REG_LOOKUP_COUNT: begin
+          count_lookups();
+          return lookup_count;
+        end
         default: return '0;
       endcase
     endfunction
@@ -813,14 +836,17 @@ package tsu_ref_model_pkg;
           enable = data[0];
           v = add_view(VIEW_ENABLE);
           v.avail_from = cycle - LOOKUP_LATENCY - 2;
+          enable_writes.push_back('{cycle, FAR, data[0]});
         end
         REG_COMMITTED: begin
           if (sequencer_idle) begin
             committed = int'(data[2:0]);
             v = add_view(VIEW_COMMITTED);
             v.avail_from = cycle - LOOKUP_LATENCY - 2;
-          end else
+          end else begin
             error_bits[4] = 1;
+            count_error();
+          end
         end
         REG_UPDATE_ERROR:
           error_bits = error_bits & ~data[4:0];
@@ -833,6 +859,56 @@ package tsu_ref_model_pkg;
       for (int i = 0; i < views.size(); i++)
         if (views[i].kind == VIEW_ENABLE || views[i].kind == VIEW_COMMITTED)
           views[i].forced_from = smaller(views[i].forced_from, cycle + 1);
+      foreach (enable_writes[i])
+        if (enable_writes[i].answered == FAR)
+          enable_writes[i].answered = cycle;
+      count_lookups();
+    endfunction
+
+    // lookup count
+
+    // a lookup that tile 0 took at edge k
+    function void lookup_taken(longint k);
+      lookups_to_count.push_back(k);
+      count_lookups();
+    endfunction
+
+    // A lookup taken at edge k is counted under the enable as it stands after edge k + 2. A write of
+    // the enable acts between the edge its request is handed over and the edge its response
+    // returns. A lookup whose edge k + 2 falls in between waits for the response, and goes to the
+    // slack when the two values differ.
+    function void count_lookups();
+      while (lookups_to_count.size() > 0) begin
+        longint k;
+        bit old_value;
+        bit new_value;
+        k = lookups_to_count[0];
+        old_value = count_enable;
+        new_value = count_enable;
+        foreach (enable_writes[i]) begin
+          if (k + 2 >= enable_writes[i].answered) begin
+            old_value = enable_writes[i].value;
+            new_value = enable_writes[i].value;
+          end else if (k + 2 > enable_writes[i].sent) begin
+            if (enable_writes[i].answered == FAR)
+              return;
+            new_value = enable_writes[i].value;
+            break;
+          end else
+            break;
+        end
+        if (old_value && new_value)
+          lookup_count++;
+        else if (old_value || new_value)
+          lookup_count_slack++;
+        void'(lookups_to_count.pop_front());
+      end
+
+      // every lookup still to come sees the writes that have answered
+      while (enable_writes.size() > 0 && enable_writes[0].answered != FAR) begin
+        count_enable = enable_writes[0].value;
+        void'(enable_writes.pop_front());
+      end
     endfunction
 
     // inspection

@@ -3,6 +3,8 @@ module tsu_update_seq
 (
   input  logic clk,
   input  logic rst_n,
+  // the first stage of rst_n's synchronizer
+  input  logic first_rst_n,
   input  logic upd_valid,
   // bits 191 to 178 of a message are ignored
   // verilator lint_off UNUSEDSIGNAL
@@ -47,6 +49,12 @@ module tsu_update_seq
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0] buffer_count;
   logic head_valid;
+  // room in the queue after the previous edge, and a copy of the synchronized
+  // reset's second stage placed at the port: upd_ready falls with the
+  // synchronized reset, so no message is taken at the edge at which the queue
+  // takes its reset
+  logic room;
+  logic port_rst_n;
   logic [STORED_BITS-1:0] head;
 
   logic [INSERT_BITS-1:0] inserts;
@@ -188,6 +196,11 @@ module tsu_update_seq
   logic [COUNT_BITS-1:0] buffer_count_next;
   logic [COUNT_BITS-1:0] depth_next;
 
+  always_ff @(posedge clk) begin
+    port_rst_n <= first_rst_n;
+  end
+
+  assign upd_ready = room && port_rst_n;
   assign push = upd_valid && upd_ready;
   assign head_load = (buffer_count != '0) && (!head_valid || pop);
   assign head_valid_next = head_load || (head_valid && !pop);
@@ -197,7 +210,7 @@ module tsu_update_seq
   // the free slot takes upd_data in every ready cycle, whether upd_valid is
   // set or not, so the late upd_valid steers only the pointer and the count.
   always_ff @(posedge clk) begin
-    if (upd_ready) begin
+    if (room) begin
       buffer_data[write_pointer] <= upd_data[STORED_BITS-1:0];
     end
   end
@@ -214,7 +227,7 @@ module tsu_update_seq
       read_pointer <= '0;
       buffer_count <= '0;
       head_valid <= 1'b0;
-      upd_ready <= 1'b0;
+      room <= 1'b0;
     end
     else begin
       if (push) begin
@@ -225,7 +238,7 @@ module tsu_update_seq
       end
       buffer_count <= buffer_count_next;
       head_valid <= head_valid_next;
-      upd_ready <= depth_next < COUNT_BITS'(QUEUE_DEPTH);
+      room <= depth_next < COUNT_BITS'(QUEUE_DEPTH);
     end
   end
 

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Reset edges of the top's RTL (the tables of the integration notes' "Resets and
 # the first transfer") at four phases of ring_clk against clk, and a shift of
-# every tile chain with both resets held low, on the placed tile netlist that
+# every tile chain with both resets held low, on the final tile netlist that
 # scripts/scan_shift_sim tile leaves in build/checks/scan_tile.
 set -euo pipefail
 cd "$(dirname "$0")/.."

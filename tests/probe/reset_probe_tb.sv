@@ -282,6 +282,7 @@ module reset_probe_tb;
     longint first_accept;
     longint last_res_valid;
     longint upd_ready_low;
+    longint upd_ready_high;
     longint mem_rd_low;
     bit quiet;
     bit clear;
@@ -379,9 +380,12 @@ module reset_probe_tb;
 
     first_result_edge = -1;
     first_result_stamp = -1;
+    upd_ready_high = -1;
     for (int t = 0; t < SEGMENTS; t++)
       first_rd_en[t] = -1;
     for (longint e = core_release_abs; e < core_release_abs + 80; e++) begin
+      if (upd_ready_high < 0 && clk_log[e + 1].upd_ready)
+        upd_ready_high = e - core_release_abs + 1;
       if (first_result_edge < 0 && clk_log[e + 1].res_valid) begin
         first_result_edge = e - core_release_abs + 1;
         first_result_stamp = clk_log[e + 1].res_stamp - core_release_abs + 1;
@@ -411,6 +415,7 @@ module reset_probe_tb;
     after_edge2 = ring_edges_after_clk(take_ring, core_release_abs + 1);
 
     $display("trial %0d core reset released at abs clk edge %0d", trial, core_release_abs);
+    $display("  upd_ready first 1 after edge %0d", upd_ready_high);
     $display("  first update accepted at edge %0d, for segment %0d; first mem_wr_en after edge %0d, tile %0d",
              first_accept, (first_accept + core_release_abs - 1) % 8, first_write, write_segment);
     $display("  first lookup taken at edge %0d, its result first valid after edge %0d", first_result_stamp, first_result_edge);
@@ -431,9 +436,11 @@ module reset_probe_tb;
     written_stamps.delete();
 
     check(last_res_valid == 2, "last result at assertion");
-    check(upd_ready_low == 3, "upd_ready at assertion");
+    check(upd_ready_low == 2, "upd_ready at assertion");
     check(mem_rd_low == 3, "mem_rd_en at assertion");
-    check(accepted_before == 3 && accepted_updates[0] - core_assert_abs + 1 == 1, "messages taken at assertion edges 1 to 3");
+    check(accepted_before == 2 && accepted_updates[0] - core_assert_abs + 1 == 1 && accepted_updates[1] - core_assert_abs + 1 == 2,
+          "messages taken at assertion edges 1 and 2");
+    check(upd_ready_high == 3, "upd_ready at release");
     check(first_accept == 4, "first update edge");
     check(first_write == 8 + (4 - write_segment / 2), "first write edge");
     check(first_result_stamp == 3, "first lookup edge");
