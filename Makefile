@@ -13,13 +13,13 @@ SIGNOFF_FLAGS ?=
 
 include flow/tile/tile.mk
 -include flow/top/top.mk
--include flow/eco1/eco1.mk
 -include flow/checks.mk
 -include flow/flat_timing.mk
 -include flow/ir.mk
 -include flow/handoff.mk
+-include flow/ci_floorplan.mk
 
-.PHONY: help model formal ci ci-function-tile ci-function-top ci-function-eco1 ci-early-tile ci-early-top ci-placed-tile tile top signoff \
+.PHONY: help model formal ci ci-function-tile ci-function-top ci-early-tile ci-early-top ci-placed-tile tile top signoff \
 	signoff-tile signoff-top handoff
 
 help:
@@ -30,7 +30,6 @@ help:
 	@echo "make top       top to GDS"
 	@echo "make signoff   both levels to GDS, the sign-off runs and the own checks"
 	@echo "make handoff   the hand-off set of both levels, after make signoff"
-	@echo "make eco1      release 1.1: ECO 1 on release 1.0's routed top, its sign-off and checks"
 
 model:
 	bash model/run_models.sh
@@ -45,10 +44,6 @@ ci-function-tile:
 ci-function-top:
 	signoff run signoff/tsu_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/function_top
 
-# the ECO's patched RTL and bench
-ci-function-eco1: eco1-src
-	signoff run signoff/tsu_top_eco1.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/ci/function_eco1
-
 # constraints and taps before routing
 ci-early-tile: tile-gpl
 	signoff run signoff/tsu_tile.toml --early $(TILE_GPL_ODB) -j $(SIGNOFF_CORES) --out $(BUILD)/ci/early_tile
@@ -58,7 +53,7 @@ ci-early-top: top-synth
 
 # supplies and macros of the placed tile
 ci-placed-tile: tile-gpl
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_SCRIPTS=flow/scripts CHECK_ODB=$(TILE_GPL_ODB) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_SCRIPTS=flow/scripts CHECK_ODB=$(TILE_GPL_ODB) MACROS=0 \
 		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_placed.tcl
 
 ci:

@@ -4,7 +4,8 @@ Checks of the project
 Scripts of the project cover what the sign-off command does not: a scan shift
 simulation of the stitched databases, a four-state simulation of the RTL
 through reset, flat timing across the hierarchy and the IR drop of each tile
-instance. All run outside CI from ``make signoff``. The scan shift and reset
+instance. These run outside CI from ``make signoff``, and the checks of the
+top's floorplan run in CI. The scan shift and reset
 scripts (targets in ``flow/checks.mk``) print one PASS or FAIL line per chain
 or output and end with a verdict line, ``SCAN SHIFT PASS`` or ``XCHECK PASS``, and exit
 non-zero on anything else. A missing tool or input, a netlist that cannot be
@@ -14,10 +15,9 @@ failures.
 ============== ===================================== ==========================================
 Target         Command                               Reads
 ============== ===================================== ==========================================
-scan-sim-tile  ``scripts/scan_shift_sim tile``        tile ``3_3_detail_place.odb``, tile chain
-                                                      map
-scan-sim-top   ``scripts/scan_shift_sim top``         top ``3_place.odb``, top and tile chain
-                                                      maps, tile ``3_3_detail_place.odb``
+scan-sim-tile  ``scripts/scan_shift_sim tile``        tile ``6_final.odb``, tile chain map
+scan-sim-top   ``scripts/scan_shift_sim top``         top ``6_final.odb``, top and tile chain
+                                                      maps, tile ``6_final.odb``
 xcheck-tile    ``scripts/xcheck tile``                RTL files of ``designs/tsu_tile.json``
 xcheck-top     ``scripts/xcheck top``                 RTL files of ``design.json``
 ============== ===================================== ==========================================
@@ -34,7 +34,8 @@ The netlist is written from the database by OpenROAD and simulated in Icarus
 with zero delay. Cell models are made by Yosys from the typical Liberty of the
 LVT, RVT and SLVT libraries, read in place from the platform. Yosys cannot read
 the statetable of ``ICGx1_ASAP7_75t_R``, so the project's own model
-(``tests/cases/icg_model.v``) stands in for it. Tap cells get empty modules.
+(``tests/cases/icg_model.v``) stands in for it. Tap, filler and decap cells
+get empty modules.
 At the top the tiles are simulated as the tile's own stitched netlist, so a
 tile chain is checked from the top's ``scan_in`` port through the tile and
 back to the top's ``scan_out`` port.
@@ -442,3 +443,139 @@ by clock. It fails when an input is missing, when SLVT cells exceed 32 % of
 the design's logic cells, or when a clock's chains exceed 250 flops or differ
 by more than one flop. A tile chain map with its first chain set to 251 flops
 fails it with ``size_report: over the limit: tile clk chains``.
+
+Top floorplan in CI
+-------------------
+
+CI builds the top's floorplan on every landing and holds it to the targets
+of the specification's Floorplan section and of the top floorplan in
+:doc:`floorplan`. The routed tile's views come hours into the tile's flow,
+so the top is floorplanned on an abstract of the tile's floorplan database
+(``2_1_floorplan.odb``), which the tile's flow in CI builds anyway. No later
+stage of the tile moves a pin, changes the outline or touches the M6 supply
+straps. An abstract written from the global-routed database
+(``5_1_grt.odb``) of the same netlist is the same file to the byte, with
+every pin, supply pin, the size and the obstructions.
+
+=================== ================================================== ==============================
+Target              Work                                               Writes
+=================== ================================================== ==============================
+ci-floorplan-top    ``scripts/tile_abstract.tcl`` writes the tile's    ``build/ci/top_floorplan/``:
+                    abstract (``write_abstract_lef``) and a Liberty    ``tsu_tile.lef``,
+                    model without constraints, which serves only to    ``tsu_tile_ss.lib``,
+                    link. The top's floorplan stage                    ``2_1_floorplan.odb``,
+                    (``flow/top/floorplan.tcl`` with its power grid    ``reports/floorplan.txt``,
+                    and grid check) then runs on them and on the       ``logs/``
+                    top's synthesized netlist, as ``top-floorplan``
+                    runs it
+ci-placed-top       ``scripts/check_placed.tcl``, which also checks    nothing
+                    the placed tile in ``ci-placed-tile``
+check-floorplan-top ``scripts/check_floorplan.tcl``, which takes the   nothing
+                    top's items from the block's name
+=================== ================================================== ==============================
+
+Each script prints one PASS or FAIL line per item, ends with ``check_placed:
+all items passed`` or ``check_floorplan: all items passed``, and exits
+non-zero on any miss. A missing database, limits file or setting stops the
+script, which fails the step, and an item that finds nothing to count (no
+tile, no port, no channel, no pin at a tile) fails.
+
+============= ============================================================= ===============================
+Item          Passes when                                                   Source of the limit
+============= ============================================================= ===============================
+supplies      every supply pin of every instance is on its net              :doc:`floorplan`, Power grid
+                                                                            and bumps
+macros        exactly 8 macros, each fixed, R0, at an x on the core's site  specification, Floorplan
+              grid, inside the core, over no obstruction or blockage and
+              apart from the others (the tile's run expects none)
+tiles         8 ``tsu_tile`` instances in one row of the arm, west to       specification, Floorplan;
+              east in name order, each origin on a multiple of 8.64 um in   :doc:`floorplan`, Outline
+              x and 0.192 um in y
+channels      each of the 7 channels is wider than 0 and at most 12 um,     specification, Floorplan and
+              and no row lies in a channel or under a tile                  Channels
+crook         the die above the arm and west of the leg holds no row, and   specification, Floorplan;
+              an obstruction on every routing layer (M1 to M9 and Pad)      :doc:`floorplan`, Top floorplan
+              covers it from half a row above the arm
+pin_edges     ``mem_*`` south, ``lkup_*`` and the scan ports of tiles 0 to  :doc:`floorplan`, Pins of the
+              3 west, ``clk`` north, every other port east                  top
+pin_layers    south and north pins on M3 or M5, west and east pins on M4    :doc:`floorplan`, Pins of the
+              or M6                                                         top
+pin_places    each ``mem_*`` port under its tile pin on the same layer,     :doc:`floorplan`, Pins of the
+              each ``lkup_*`` port level with tile 0's ``kin_*`` pin on     top; specification, Floorplan
+              the same layer, the west scan ports in the north strip, and
+              no port on the west edge above the arm or on the north edge
+              west of the leg
+routing_layer the flow routes the top to the limits' top layer (M7), and no the limits' routing table
+              port lies above it
+supply_pins   the supply pins are on the limits' supply layer (M9)          the limits' routing table
+tile_chains   pin ``scan_in[c]`` and ``scan_out[c]`` of tile t is alone on  :doc:`floorplan`, Scan chains
+              the net of the top's port of index 21t + c                    of the top
+taps          every row holds a tap                                         the kit's tap rule
+============= ============================================================= ===============================
+
+The arm and the leg are found from the rows. The highest row lies in the leg,
+whose west edge it gives, and the arm ends at the top of the highest row that
+starts at the core's west edge, so rows over the crook make the crook vanish
+and fail the item.
+
+The floorplan leaves some targets unchecked. The top's own scan chains are
+stitched at placement, which CI does not run for the top, so their count,
+length and balance are not checked there. The tiles stand on the track grid
+in y, not on the row grid, by design. The bump list, the placement regions,
+the strap widths, the leg's width and the tiles' 0.5 um halo above and below
+are not checked, and nothing is timed, because the tile's model in CI holds
+no arcs.
+
+The steps follow the top's synthesis in the flow stream of ``make ci``. In a
+run of ``.ci/run`` on a copy of the working tree with 4 threads,
+``ci-floorplan-top`` took 193 s, most of it the power grid and its check of
+each net, ``ci-placed-top`` 10 s and ``check-floorplan-top`` 2 s. The flow
+stream then took 653 s against 628 s for the function stream, and the whole
+run 654 s.
+
+Failing cases
+~~~~~~~~~~~~~
+
+``tests/cases/top_floorplan_fault.tcl`` writes a copy of the CI floorplan
+with one fault, named by ``FAULT``. Each copy fails the item below, and
+some fail others as well (a moved tile also takes its pins away from the
+ports). The lines below came from the floorplan of the CI run above.
+
+============== =================================== ==========================================================
+Fault          Change                              Failing line
+============== =================================== ==========================================================
+rotated        ``u_tile3`` turned MX in place      ``FAIL macros: 8 macros of 8, 1 misplaced {u_tile3 MX}``
+off_grid       ``u_tile1`` 0.027 um east           ``FAIL macros: ... {u_tile1 off the site grid}``,
+                                                   ``FAIL tiles: ... {u_tile1 off the grid}``
+overlap        ``u_tile5`` 8.64 um west            ``FAIL macros: ... {u_tile4 overlaps u_tile5}``,
+                                                   ``FAIL channels: ... {u_tile4 to u_tile5 -0.216}``
+wide_channel   ``u_tile7`` 8.64 um east            ``FAIL channels: ... {u_tile6 to u_tile7 17.064}``
+in_crook       ``u_tile6`` 38.4 um north           ``FAIL macros: ... {u_tile6 over an obstruction}``
+missing_tile   ``u_tile7`` removed                 ``FAIL macros: 7 macros of 8``, ``FAIL tiles: 7 tiles of 8``
+open_crook     the M4 obstruction removed          ``FAIL crook: ... open on 1 routing layers M4``
+row_in_channel a row between ``u_tile2`` and        ``FAIL channels: ... 1 rows in a channel or under a tile``
+               ``u_tile3``
+wrong_edge     ``upd_valid`` on the west edge      ``FAIL pin_edges: ... {upd_valid (west, not east)}``
+wrong_layer    ``lkup_valid`` on M5                ``FAIL pin_layers: ... {lkup_valid (M5)}``
+off_tile_pin   ``mem_rd_en[2]`` 2 um west          ``FAIL pin_places: ... {mem_rd_en[2] (off u_tile2/mem_rd_en)}``
+facing_crook   ``scan_in[0]`` on the west edge at  ``FAIL pin_places: ... {scan_in[0] (facing the crook)}``
+               100 um
+open_scan      ``u_tile5/scan_in[3]`` off its net  ``FAIL tile_chains: 335 tile scan pins ... {u_tile5/scan_in[3]}``
+supply_m8      a VDD pin on M8                     ``FAIL supply_pins: supply pins on M8 M9, the limits give M9``
+no_tap         the taps of the highest row removed ``FAIL taps: 3506 taps, 714 rows, 1 rows without one``
+============== =================================== ==========================================================
+
+The commands are::
+
+   for fault in rotated off_grid overlap wide_channel in_crook missing_tile open_crook row_in_channel \
+       wrong_edge wrong_layer off_tile_pin facing_crook open_scan supply_m8 no_tap; do
+     mkdir -p build/checks/cases
+     CHECK_INPUT=build/ci/top_floorplan/2_1_floorplan.odb CHECK_ODB=build/checks/cases/top_$fault.odb \
+       FAULT=$fault openroad -no_init -no_splash -exit tests/cases/top_floorplan_fault.tcl
+     make -k ci-placed-top check-floorplan-top TOP_CHECK_ODB=build/checks/cases/top_$fault.odb
+   done
+
+A routing layer other than the limits' fails ``routing_layer`` (``make
+check-floorplan-top TOP_MAX_ROUTING_LAYER=M8`` prints ``FAIL routing_layer:
+flow routes to M8, the limits allow M7``), and ``tests/cases/open_supply.tcl``
+on the top's floorplan fails ``supplies``.

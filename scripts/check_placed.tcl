@@ -29,7 +29,12 @@ foreach inst [$block getInsts] {
 }
 verdict supplies [expr {[llength $open] == 0}] "[llength $open] supply pins off their net [lrange $open 0 9]"
 
-# macros placed, fixed, inside the core and apart
+proc overlap {first second} {
+  return [expr {[$first xMin] < [$second xMax] && [$second xMin] < [$first xMax]
+    && [$first yMin] < [$second yMax] && [$second yMin] < [$first yMax]}]
+}
+
+# macros placed, fixed, R0 on the site grid, inside the core, off every obstruction and apart
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -37,6 +42,9 @@ foreach inst [$block getInsts] {
   }
 }
 set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set keep_outs [concat [lmap obstruction [$block getObstructions] {$obstruction getBBox}] \
+  [lmap blockage [$block getBlockages] {$blockage getBBox}]]
 set bad {}
 foreach macro $macros {
   set box [$macro getBBox]
@@ -45,16 +53,27 @@ foreach macro $macros {
       || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend bad [$macro getName]
   }
+  if {[$macro getOrient] ne "R0"} {
+    lappend bad "[$macro getName] [$macro getOrient]"
+  }
+  if {([$box xMin] - [$core xMin]) % $site_width} {
+    lappend bad "[$macro getName] off the site grid"
+  }
+  foreach keep_out $keep_outs {
+    if {[overlap $box $keep_out]} {
+      lappend bad "[$macro getName] over an obstruction"
+      break
+    }
+  }
   foreach other $macros {
     if {$other eq $macro} continue
-    set second [$other getBBox]
-    if {[$box xMin] < [$second xMax] && [$second xMin] < [$box xMax]
-        && [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+    if {[overlap $box [$other getBBox]]} {
       lappend bad "[$macro getName] overlaps [$other getName]"
     }
   }
 }
-verdict macros [expr {[llength $bad] == 0}] "[llength $macros] macros, [llength $bad] misplaced [lrange $bad 0 9]"
+verdict macros [expr {[llength $macros] == $::env(MACROS) && [llength $bad] == 0}] \
+  "[llength $macros] macros of $::env(MACROS), [llength $bad] misplaced [lrange $bad 0 9]"
 
 if {$failures} {
   puts "check_placed: $failures items failed"

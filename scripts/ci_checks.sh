@@ -8,8 +8,8 @@ logs=build/ci/logs
 rm -rf "$logs"
 mkdir -p "$logs"
 
-function_checks=(ci-function-tile ci-function-top ci-function-eco1)
-flow_checks=(tile-gpl check-floorplan ci-placed-tile ci-early-tile ci-early-top)
+function_checks=(ci-function-tile ci-function-top)
+flow_checks=(tile-gpl check-floorplan ci-placed-tile ci-early-tile ci-early-top ci-floorplan-top ci-placed-top check-floorplan-top)
 
 run_stream() {
     for target in "$@"; do

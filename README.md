@@ -141,7 +141,7 @@ needs Rumur (Debian package `rumur`) and is not part of CI.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, run by `.ci/run`: lock, design, bench and coverage at both levels, mutants at the top, lock, design and bench on ECO 1's patched sources, the tile through global placement with its floorplan, supply and macro checks, and the early sign-off run of both levels |
+| `make ci` | the landing checks, run by `.ci/run`: lock, design, bench and coverage at both levels, mutants at the top, the tile through global placement with its floorplan, supply and macro checks, the top's floorplan on an abstract of the tile's floorplan with its floorplan, supply and tile checks, and the early sign-off run of both levels |
 | `make tile` | the tile from synthesis to GDS, views and hand-off set |
 | `make top` | the top from synthesis to GDS and its hand-off set, on the tile's views |
 | `make handoff` | after `make signoff`: the hand-off set of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), the routed databases and the IR maps at 1.25 times the virus power (those of `make signoff` unless older than their inputs), in `build/handoff` |
