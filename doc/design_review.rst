@@ -162,8 +162,9 @@ planned and have no record in ``runs/``.
        key in arbitrary version order.
      - major
      - With lookups disabled, the table manager deletes both locations of
-       every update that it did not see complete (sequencer idle read after
-       acceptance) and inserts those keys again. The idle bit is specified.
+       every update that it did not see complete (a sequencer idle read
+       after acceptance, confirmed by a later read that no core reset came
+       between) and inserts those keys again. The idle bit is specified.
      - ``test=second_review``: ``rst_n`` between the two invalidations of
        a move batch, recovery, then further batches and a count of each
        key's copies. ``test=resets``: recovery after ``rst_n`` with a batch

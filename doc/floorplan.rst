@@ -135,7 +135,11 @@ Checks
 ------
 
 ``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed and
-stitched tile and exits non-zero on any miss.
+stitched tile and exits non-zero on any miss. The top's floorplan is built in
+CI on an abstract of the tile's floorplan and checked by
+``make check-floorplan-top`` and ``make ci-placed-top`` (tiles, channels,
+crook, pins and taps; the items are listed in :doc:`checks`). The table below
+gives the tile's items.
 
 ================== ==============================================================
 Item               Passes when

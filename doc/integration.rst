@@ -112,12 +112,13 @@ budget is the largest.
 Clocks and resets
 -----------------
 
-``clk`` enters at the north end of the east leg and ``ring_clk`` on the
-leg's east edge. In mode shift both run at 100 MHz from the tester with
-``scan_en`` at 1. ``rst_n`` and ``ring_rst_n`` are asynchronous at the port
-and are synchronized inside each level on their own clock, at assertion as
-well as release, so each clock must run for at least three of its cycles
-while its reset is asserted.
+``clk`` enters at the north end of the east leg and ``ring_clk`` on the leg's
+east edge. In mode func they run at 1.125 GHz and 200 MHz, and other periods
+are not supported (:doc:`specification`, Levels, clocks and modes). In mode
+shift both run at 100 MHz from the tester with ``scan_en`` at 1. ``rst_n`` and
+``ring_rst_n`` are asynchronous at the port and are synchronized inside each
+level on their own clock, at assertion as well as release, so each clock must
+run for at least three of its cycles while its reset is asserted.
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
@@ -234,13 +235,16 @@ every request for a node is refused with the error bit and changes nothing.
 After the release every result is a miss until the table manager has recovered
 the table as described under "What the table manager does".
 
-Up to edge 3 of the assertion the block still runs. ``upd_ready`` stays 1
-through edge 3 when the queue has room, and a message accepted at edges 1 to
-3 of the assertion is lost with the queue. It is never written, and the
-sequencer keeps no trace of it. This is known behaviour of the block. The
-table manager has not seen such an update complete, so the recovery deletes
-its locations and inserts it again. The lookups in flight at edge 3, those taken at edges 1
-and 2 included, are dropped, and the last result leaves after edge 2.
+The registers of the ``clk`` domain take the reset at edge 3 of the
+assertion and run normally before it. ``upd_ready`` falls with the
+synchronized reset and is 0 after edge 2, so a message is accepted at edges 1
+and 2 only, when the queue has room, and one offered at edge 3 or later is not
+accepted and stays with the table manager. A message accepted at edge 1 or 2
+is lost with the queue. It is never written, and the sequencer keeps no trace
+of it. The recovery counts such an update as incomplete, deletes its
+locations and inserts it again. The lookups in flight at edge 3, those taken
+at edges 1 and 2 included, are dropped, and the last result leaves after
+edge 2.
 
 ================================= ======================== =============================
 Output                            During the core reset    After the release
@@ -249,8 +253,7 @@ res_valid                         0 after edge 3           1 first after edge 52
                                                            lookup taken at edge 3
 res_hit, res_action, res_segment  0 after edge 3           0 until the first result
 res_meta                          kept (no reset)          defined only with res_valid
-upd_ready                         1 up to edge 3, 0 after  1 after edge 3
-                                  edge 3
+upd_ready                         0 after edge 2           1 after edge 3
 mem_rd_en[t]                      0 after edge 3           1 first after edge 6t + 4
 mem_rd_addr                       kept                     defined only with mem_rd_en
 mem_wr_en                         0 after edge 3           first write after edge
@@ -335,13 +338,13 @@ on every cycle, update messages offered at each edge around the assertion and
 the release, and a ring request offered on every ring cycle. The probe samples
 the ports and reads the update queue, the read-data register of every tile and
 the request decision of the top node and of tiles 0 and 7. All four runs ended
-``RESET PROBE MATCH`` (``run_phase*.log``), with these results. The probe was seen to fail once on a wrong expectation:
-with ``upd_ready`` expected to fall at edge 4, a run printed 8 mismatches and
-the script's check failed. The results:
+``RESET PROBE MATCH`` (``run_phase*.log``). On a copy of the RTL whose
+``upd_ready`` stays 1 up to edge 3, each run printed 16 mismatches and the
+script's check failed. The results:
 
 - the messages offered at edges 1 to 5 of a core reset assertion were taken at
-  edges 1, 2 and 3, the queue was empty during the reset, and none of them
-  reached ``mem_wr_en``;
+  edges 1 and 2, ``upd_ready`` was 0 after edge 2, the queue was empty during
+  the reset, and none of them reached ``mem_wr_en``;
 - after every core release, the first lookup was taken at edge 3 and its
   result was valid after edge 52, the first message was taken at edge 4, its
   write raised ``mem_wr_en`` after edge 8 + ``s_t``, and tile ``t`` raised
@@ -357,7 +360,7 @@ the script's check failed. The results:
   messages offered then were taken and written, and the lookup enable written
   before the reset stayed 1.
 
-Shift with both resets held low was simulated on the placed tile netlist that
+Shift with both resets held low was simulated on the final tile netlist that
 ``scripts/scan_shift_sim tile`` writes, with its testbench's parameter
 ``RESET_LEVEL`` at 0, which holds ``rst_n`` and ``ring_rst_n`` low (run by the
 same script). All 21 chains passed in 496 shift cycles. The simulation
@@ -477,17 +480,19 @@ update, writes the same ``key_mask`` to all eight tiles, and keeps at most
 one ring request outstanding. A ring request lost to a ring reset gets no
 response, so the table manager needs a time-out on the ring.
 
-An update is complete when the sequencer idle bit (top register 0x02,
-bit 6) reads 1 in a read sent after the update was accepted. After a core
-reset the table manager recovers the table with lookups disabled:
+An update is complete when a read performed after the update was accepted
+returns the sequencer idle bit (top register 0x02, bit 6) at 1, and a later
+read confirms that no core reset came between (:doc:`specification`,
+Recovery after a core reset). After a core reset the table manager recovers
+the table with lookups disabled:
 
 1. write ``select`` and ``key_mask`` to every tile again;
-2. wait for the idle bit, because C is written only while the sequencer is
-   idle, and write C;
+2. wait for a confirmed idle read, because C is written only while the
+   sequencer is idle, and write C;
 3. delete the old and the new location of every update that it did not see
    complete;
 4. insert each of those keys again;
-5. wait for the idle bit, then set the lookup enable.
+5. wait for a confirmed idle read, then set the lookup enable.
 
 Until step 5 every result is a miss. A reset of the ring domain alone needs
 no recovery: registers and the table keep their contents.

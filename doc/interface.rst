@@ -208,11 +208,13 @@ Update message
 --------------
 
 ``upd_data`` is taken at every edge at which ``upd_valid`` and ``upd_ready``
-are both high. ``upd_ready`` comes from a register and does not depend on
-``upd_valid``. It is 1 when the queue holds fewer than eight messages after the
-previous edge and the sequencer is out of reset. A message offered while
-``upd_ready`` is 0 is not taken. Messages are taken and applied in order, and
-none is lost or repeated outside a core reset.
+are both high. ``upd_ready`` is the AND of two ``clk`` registers, the queue's
+room flag and a copy of the synchronized core reset, so it depends on no input
+in the same cycle, ``upd_valid`` included. It is 1 when the queue holds fewer
+than eight messages after the previous edge, outside a core reset, whose edges
+are given under Resets. A message offered while ``upd_ready`` is 0 is not
+taken. Messages are taken and applied in order, and none is lost or repeated
+outside a core reset.
 
 ========== ============ ==========================================================
 Bits       Field        Meaning
@@ -253,6 +255,17 @@ commit edge, together with the first invalidation when the batch has one.
 Results loaded at the commit edge or before see none of the batch, and results
 loaded after it see the whole batch.
 
+The sequencer takes up the message at the head of its queue, at most one a
+cycle. A message taken into the queue at edge e is taken up at edge e + 2, or
+at the edge after the one at which the message before it leaves the queue,
+whichever is later. None is taken up while a closed batch waits for its commit
+or its invalidations are being sent, and a waiting message is taken up at the
+edge after the commit or after the last invalidation. At the edge at which it
+takes up a message the sequencer loads the message's command, drops it, or
+finds the rules that it breaks, and this is the edge at which it acts on the
+message. A message that breaks a rule is taken up again later, and a delete
+that finds no batch open waits at the head until its write is sent.
+
 The results of lookups of a key change once for each update of that key, at
 one place in the result stream. For an insert, a move or a replacement that
 place is the commit, and for a delete it is the delete's memory write. Every
@@ -287,8 +300,9 @@ the insert opens the batch after it. An insert that broke rule 0 or 2 in the
 batch before can break rule 1 in this way as well, and is then counted twice.
 
 An insert whose old copy is its own new location sets error bit 2 alone,
-whatever other rule it breaks, and is counted once. It closes an open batch
-like any other, is dropped without a write, and opens no batch.
+whatever other rule it breaks, and is counted once. It is dropped without a
+write at the edge at which it is taken up, and opens no batch. An open batch
+closes at that edge and commits after it, as for any other rule break.
 
 The table manager writes a new copy only into a free way, and keeps at most
 one committed copy of a key outside an update. The sequencer does not check
@@ -343,13 +357,15 @@ Bits     Field     Meaning
 
 A node takes a request addressed to it off the ring, sends an empty slot on,
 and crosses to ``clk`` by a toggle request and acknowledge. The ``clk`` side
-performs the access at one edge, the access edge. A write loads its register
-at that edge, and a read returns every bit of the register as it stood in the
-cycle before that edge. The node then sends the response (with the read data,
-or the write data echoed) in the first cycle in which no packet arrives at its
-input. In the RTL at the specified clocks a response leaves its node four
-ring cycles after the request was taken, when that slot is free, so it reaches
-``ring_out`` four ring cycles later than a packet passed on.
+performs the access at one edge, the access edge. The access edge is the third
+``clk`` edge after the ring edge at which the node takes the request, or the
+fourth when the synchronizer resolves late. A write loads its register at that
+edge, and a read returns every bit of the register as it stood in the cycle
+before that edge. The node then sends the response (with the read data, or the
+write data echoed) in the first cycle in which no packet arrives at its input.
+In the RTL at the specified clocks a response leaves its node four ring cycles
+after the request was taken, when that slot is free, so it reaches ``ring_out``
+four ring cycles later than a packet passed on.
 
 A node refuses a request at once, setting the response and error bits and
 passing the packet on in the same slot, while it holds an earlier request or
@@ -423,26 +439,27 @@ rises by one. The count also rises by one at the edge that sets bit 4, and by
 two when a message's error and bit 4 are set at the same edge. It stops at
 0xFFFF, also when two errors meet at 0xFFFE. The error bits and the count
 change together, one edge after the edge at which the sequencer acts on the
-message, and bit 4 one edge after the access edge of the write. Release 1.0
-does not count bit 4. A bit stays set until a
-write of 1 to it or a core reset, and the counts are cleared only by a core
+message, and bit 4 one edge after the access edge of the write. A bit stays
+set until a write of 1 to it or a core reset, and the counts are cleared only by a core
 reset. Reading clears nothing.
 
-The queue depth counts the messages taken and not yet applied. The batch-open
-bit rises at the edge at which the sequencer takes up the first insert of a
-group, together with the toggle of the parity, and falls at the commit edge,
-at which C changes. The commit count rises one edge after the commit. The
-sequencer is idle when its queue is empty, no batch is open, no invalidation
-or delete is waiting, and D cycles have passed since its last command. The
-idle bit is 0 from the edge that takes a message. The lookup count takes in a
-lookup three edges after tile 0 takes it, if the lookup enable reads 1 in the
-cycle before that edge, so the count holds while the enable is 0. A write of
-the enable at access edge w therefore applies to the lookups that tile 0 takes
-at edge w - 2 and later, and the lookups taken at edge w - 3 and earlier are
-counted by the old value. This is the enable at the count's edge, not the one
-that the resolver applies to the lookup's result, which would need the enable
-delayed through new registers along the pipeline. Release 1.0 counts every
-lookup, also while the enable is 0.
+The queue depth counts a message from the edge that takes it to the edge that
+loads its command or drops it, so a message that breaks a rule stays in the
+depth. The batch-open bit rises at the edge at which the sequencer takes up the
+first insert of a group, together with the toggle of the parity, and falls at
+the commit edge, at which C changes. The commit count rises one edge after the
+commit. The sequencer is idle when its queue is empty, no batch is open, no
+invalidation or delete is waiting, and D cycles have passed since its last
+command. The idle bit is 0 from the edge that takes a message. It is 1 after
+edge c + 54 for a last command loaded at edge c, so a write of C whose access
+edge is c + 55 is taken, and one whose access edge is c + 54 sets error bit 4.
+The lookup count takes in a lookup three edges after tile 0 takes it, if the
+lookup enable reads 1 in the cycle before that edge, so the count holds while
+the enable is 0. A write of the enable at access edge w therefore applies to
+the lookups that tile 0 takes at edge w - 2 and later, and the lookups taken at
+edge w - 3 and earlier are counted by the old value. This is the enable at the
+count's edge, not the one that the resolver applies to the lookup's result,
+which would need the enable delayed through new registers along the pipeline.
 
 Requests that meet
 ------------------
@@ -493,8 +510,8 @@ resource. Lookup, command and register edges are as defined above.
        and the insert is then checked again and opens the next batch, so its
        new copy is written after the invalidation of that location.
    * - An old copy equal to the insert's own new location
-     - Error bit 2, counted. An open batch closes and commits, and the message
-       is dropped without a write.
+     - Error bit 2, counted. The message is dropped without a write when it is
+       taken up, and an open batch closes then and commits later.
    * - A location freed by one batch or by a delete and written by a later
        group
      - The invalidation or delete is sent first, and commands reach each tile
@@ -514,13 +531,12 @@ resource. Lookup, command and register edges are as defined above.
        with the written C. When the sequencer is not idle, C keeps its value
        and error bit 4 is set.
    * - Error bit 4 and a message's error set at the same edge
-     - The error count rises by two, and stops at 0xFFFF. Release 1.0 counts
-       the message's error alone.
+     - The error count rises by two, and stops at 0xFFFF.
    * - A ring write of the lookup enable and the lookups that reach the count
        around it
      - A lookup that tile 0 takes at edge w - 2 or later, w being the write's
        access edge, is counted by the written value, and one taken at w - 3 or
-       earlier by the old value. Release 1.0 counts both.
+       earlier by the old value.
    * - A ring write-one-to-clear of the update error register and a new error
        of the same bit in one cycle
      - The set wins and the bit reads 1. The new error is counted as usual.
@@ -533,7 +549,8 @@ resource. Lookup, command and register edges are as defined above.
    * - A ring read of a register in the cycle in which it changes
      - The read returns the value before the access edge, with every bit of
        the word from that one cycle. An idle bit read as 1 therefore covers
-       the messages taken before the access edge, but not one taken at it.
+       the messages taken before the access edge and after the last core
+       reset, but not one taken at it.
    * - A ring write of the lookup enable or of C, or a commit, and the results
        in flight
      - The change takes effect at one place in the result stream. The result
@@ -586,16 +603,18 @@ port is sampled at its new level. The edge numbers are those of the RTL, in
 which the first synchronizer stage takes the port at edge 1. A first stage that
 resolves late delays every later edge by one.
 
-Core reset asserted. The synchronized reset falls at edge 2, and the flops
-of the ``clk`` domain take their reset at edge 3. Lookups taken up to edge 2
+Core reset asserted. The synchronized reset falls at edge 2, and the flops of
+the ``clk`` domain take their reset at edge 3. Lookups taken up to edge 2
 enter the pipeline and are cleared at edge 3, and the last result leaves after
-edge 2. ``upd_ready`` keeps its value up to edge 3, so messages taken at edges
-1 to 3 are lost with the queue. ``mem_rd_en`` and ``mem_wr_en`` are 0 after
-edge 3, and the last memory write is at edge 3. A ring access whose access
-edge is edge 2 or earlier completes with a normal response, and the reset
-then clears what it wrote. A request that reaches the ``clk`` side later is
-refused through the handshake, and a request that reaches a node at its third
-ring edge after the synchronized reset falls, or later, is refused at once.
+edge 2. ``upd_ready`` falls with the synchronized reset and is 0 after edge 2,
+so messages are taken at edges 1 and 2 only and are lost with the queue, and a
+message offered at edge 3 or later is not taken. ``mem_rd_en`` and
+``mem_wr_en`` are 0 after edge 3, and the last memory write is at edge 3. A
+ring access whose access edge is edge 2 or earlier completes with a normal
+response, and the reset then clears what it wrote. A request that reaches the
+``clk`` side later is refused through the handshake, and a request that
+reaches a node at its third ring edge after the synchronized reset falls, or
+later, is refused at once.
 
 While the core reset lasts, ``upd_ready``, ``res_valid``, ``mem_rd_en``,
 ``mem_wr_en`` and each tile's ``kout_valid`` are 0, lookups are dropped, and

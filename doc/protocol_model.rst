@@ -56,7 +56,10 @@ manager then recovers as the specification states: with lookups disabled it
 deletes the old and the new location of every update that it has not seen
 complete, sends each of those keys again, waits for idle and sets the enable.
 The manager reads the idle status as soon as it is set, so the set of updates
-in doubt is the smallest that the protocol allows.
+in doubt is the smallest that the protocol allows. The read is answered in the
+step that makes the sequencer idle, so it cannot be answered after a reset,
+and the model leaves out the confirmation of an idle read that the
+specification requires (Recovery after a core reset).
 
 Pipeline model
 --------------

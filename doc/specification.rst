@@ -42,6 +42,15 @@ ring_clk   func       5.0 ns           register-ring nodes, asynchronous to clk
 both       shift      10.0 ns          scan shift from the tester, scan_en at 1
 ========== ========== ================ ================================================
 
+Only these periods are supported. The constraints, the testbench and the reset
+probe use no others, and the timing of the register ring rests on the ratio of
+the two functional clocks. A ring response leaves its node four ring cycles
+after the request because the ``clk`` side acknowledges at most four ``clk``
+cycles (3.56 ns) after the ring edge that took the request, 1.44 ns before the
+next ring edge. The ``clk`` side refuses the request toggle that a ring reset
+makes only if the synchronized ring reset reaches it first, which a ring cycle
+longer than a ``clk`` cycle ensures.
+
 Uncertainty is 27 ps for setup and 8 ps for hold in every mode. The resets
 ``rst_n`` (clk) and ``ring_rst_n`` (ring_clk) are active low and asynchronous
 at the port. Each level synchronizes both itself with two flops of the
@@ -332,8 +341,9 @@ The sequencer is idle (top register 0x02, bit 6) when its queue is empty, no
 batch is open, no commit, clear, invalidation or delete is waiting, and D
 cycles have passed since its last command. The bit is 0 from the edge that
 accepts a message. When it reads 1, all commands of the messages accepted
-before the read have been written to the stage memories, because the last
-memory write (tile 0) lands 7 edges after its command.
+before the read and after the last core reset have been written to the stage
+memories, because the last memory write (tile 0) lands 7 edges after its
+command.
 
 Protocol model
 ~~~~~~~~~~~~~~
@@ -355,6 +365,12 @@ configuration registers, including the lookup enable. The stage memory keeps
 its contents, so after the reset all results are misses until the table
 manager has recovered the table. While the reset lasts ``upd_ready``,
 ``res_valid`` and ``mem_wr_en`` are 0, and lookups are dropped.
+
+``upd_ready`` is the AND of the queue's room register and a copy of the
+synchronized reset, a flop at the port that loads from the first stage of the
+reset synchronizer. It falls with the synchronized reset, one edge before the
+queue takes the reset, so the queue takes no message at the edge that empties
+it. Messages taken at the two edges before it are lost with the queue.
 
 The ring nodes stay up. Each ring node synchronizes the core reset into
 ring_clk. While it is asserted the node answers each access at once with
@@ -388,18 +404,27 @@ Recovery after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table manager keeps, for each update it sent, whether it saw the
-update complete, meaning that it read the sequencer idle bit at 1 after the
-update was accepted on ``upd_ready``. After a core reset, with the lookup
-enable still 0, it:
+update complete. An update is complete when a read performed after the update
+was accepted on ``upd_ready`` returns the sequencer idle bit at 1. A core
+reset also sets the idle bit, so an idle read counts only if no core reset
+came between the update and the read. The table manager knows this when a
+later read returns a value that a core reset clears and that it wrote before
+the update (the lookup enable at 1, or a ``key_mask`` word that is not zero).
+After a core reset, every update that no such read confirmed counts as
+incomplete. The idle waits of steps 2 and 5 below need the same confirmation,
+by a ``key_mask`` word written in step 1, and a confirming read that shows a
+core reset starts the recovery again.
+
+After a core reset, with the lookup enable still 0, the table manager:
 
 1. writes ``select`` and ``key_mask`` to all tiles again, all masks equal;
-2. waits for the idle bit, because C is written only while the sequencer is
-   idle, and writes C, for example the last committed version that it
-   knows;
-3. deletes both the old and the new location of each update that it did
-   not see complete, whether or not the update reached the memory;
+2. waits for a confirmed idle read, because C is written only while the
+   sequencer is idle, and writes C, for example the last committed version
+   that it knows;
+3. deletes both the old and the new location of each incomplete update,
+   whether or not the update reached the memory;
 4. sends each of those keys again as a fresh insert;
-5. waits for the idle bit, then sets the lookup enable.
+5. waits for a confirmed idle read, then sets the lookup enable.
 
 After step 3 each key has at most one copy in the table, so the version
 order between entries decides nothing until the next move, and the value
@@ -770,26 +795,39 @@ stood. The lookup count now lags a lookup by four cycles.
 Releases and ECOs
 -----------------
 
-Release 1.0 is the design as frozen above. Later changes to a released,
-routed design are made as ECOs: the RTL, the bench, the flow's scripts and the
-SDCs of the release stay as they are, so that ``make signoff`` still rebuilds
-the release, and each ECO keeps its RTL and bench changes as patches in
-``eco/`` and its stage as a script on the released routed database.
+Release 1.0 is the design as frozen above. A change to a released, routed
+design is made either as an ECO or in the RTL with a new layout of both
+levels. An ECO leaves the RTL, the bench, the flow's scripts and the SDCs of
+its release as they are, so that ``make signoff`` still rebuilds that release,
+keeps its RTL and bench changes as patches in ``eco/``, and has its stage as a
+script on the released routed database. A new layout takes the changes of the
+earlier ECOs into the RTL and the bench, and their patches and stages stay in
+the tree, outside the build, for the commit at which they run.
 
-======= ======= ============================================================
-Release ECO     Change
-======= ======= ============================================================
-1.0     none    the frozen RTL
-1.1     ECO 1   top registers: the update error count also counts error bit 4,
-                by two when a message's error meets it at one edge; the
-                lookup count holds while the lookup enable is 0
-======= ======= ============================================================
+======= ================ ===================================================
+Release Made by          Change
+======= ================ ===================================================
+1.0     layout           the frozen RTL
+1.1     ECO 1 on 1.0     top registers: the update error count also counts
+                         error bit 4, by two when a message's error meets it
+                         at one edge; the lookup count holds while the
+                         lookup enable is 0
+1.2     layout           ECO 1's rules in the RTL; ``upd_ready`` falls with
+                         the synchronized core reset, so that no message is
+                         taken at the edge at which the queue takes the reset
+======= ================ ===================================================
 
 ECO 1 changes the logic in front of two counters of ``tsu_top_regs`` and
-needs no new register or port, and no change to a tile. Its rules are in the
-interface (top registers and requests that meet), where release 1.0's are
-stated beside them. The lookup count takes the enable as it stands at the
-count's edge, four cycles after ``lkup_valid``, since the enable that the
-resolver applies to the same lookup's result would have to be delayed by
-about 46 cycles in new registers (the latency of 50 cycles less the count's
-four).
+needs no new register or port, and no change to a tile. The lookup count takes
+the enable as it stands at the count's edge, four cycles after
+``lkup_valid``, since the enable that the resolver applies to the same
+lookup's result would have to be delayed by about 46 cycles in new registers
+(the latency of 50 cycles less the count's four). ECO 1's patches
+(``eco/eco1/``) and stage (``flow/eco1/``) run at commit 227152a, the
+commit of release 1.1.
+
+Release 1.2 gates ``upd_ready`` with a copy of the synchronized core reset's
+second stage, placed at the port and fed from the synchronizer's first stage,
+so the port closes at edge 2 of a core reset's assertion together with the
+synchronized reset. The copy adds one register to the top. The tile's
+synthesized netlist is unchanged.
