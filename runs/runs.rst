@@ -448,3 +448,14 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
      - 0
      - 3,192.6 (top)
      - release 1.0 rebuilt gives run 043's tile sign-off and top post-route figures; the ECO adds 167 gates, removes 152, reroutes 356 nets; flat timing SS func setup +0.5 ps, FF func hold +1.0 ps; see the record
+   * - 046
+     - tsu_tile, tsu_top
+     - 7faae62
+     - release 1.2 (ECO 1's rules in the RTL, upd_ready closed by the core reset): tile to GDS and sign-off with the release bars, SIGNOFF PASS, 28 passed; top detailed route with 0 violations, post-route stage stopped on DRT-1231
+     - +9.8 (tile sign-off); +11.8 (top before the post-route stage)
+     - 0
+     - +0.9 (tile sign-off, FF); -12.7 (top before the post-route stage, FF)
+     - 0
+     - 0 (top detailed route)
+     - n/a
+     - tile DEFs equal release 1.0's; top route stage's first hold repair 45 min (4,323 endpoints); see the record

@@ -20,54 +20,56 @@ the routed top of the release run (run 043, commit b636af9,
 
 ## Status
 
+The RTL on main is that of release 1.2, which is not yet released: its
+layout of both levels and the top's whole sign-off are open. Releases 1.1 and
+1.0 are signed off and build at their own commits.
+
 | release | commit | what it is | how to build | figures from |
 |---|---|---|---|---|
-| 1.1 | 227152a | release 1.0 with ECO 1 on the routed top (error bit 4 counted, lookup count held while lookups are disabled); tile unchanged | `make eco1 SIGNOFF_FLAGS=--release` (builds release 1.0's databases first if needed) | run 045 |
-| 1.0 | b636af9 | the frozen RTL, both levels signed off | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, at b636af9 or at any later commit (rtl/, tb/, model/, constraints and the flow's scripts are unchanged since) | run 043 |
+| 1.2 (open) | main | a new layout of both levels: ECO 1's rules in the RTL, and `upd_ready` falling with the synchronized core reset | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff` | run 046 (in part) |
+| 1.1 | 227152a | release 1.0 with ECO 1 on the routed top (error bit 4 counted, lookup count held while lookups are disabled); tile unchanged | `make eco1 SIGNOFF_FLAGS=--release` at 227152a (builds release 1.0's databases first if needed) | run 045 |
+| 1.0 | b636af9 | the frozen RTL, both levels signed off | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, at b636af9 | run 043 |
 
-**Release 1.1** is commit 227152a. ECO 1 changes two rules of the top's
-registers (the interface's top registers and requests that meet): the
-update error count also counts error bit 4, by two when a message's error
-meets it at one edge, and the lookup count takes a lookup only while the
-lookup enable reads 1 at the count's edge. It is made as an ECO on release
-1.0's routed top: the RTL and bench changes are patches in `eco/eco1/`, the
-stage `flow/eco1/apply.tcl` swaps the cones of the 48 changed registers in
-the released database, and `signoff/tsu_top_eco1.toml` signs it off with the
-top's locked limits and a `[frozen]` table against the released top. Run
-045 (`runs/045-eco1.rst`, ECO stage of commit 18acc57) gives its figures:
+**Release 1.2** (open) changes the top's RTL in two ways (specification,
+Releases and ECOs). ECO 1's rules are in `rtl/`, `tb/` and `model/`, and
+`upd_ready` is the queue's room register ANDed with a copy of the
+synchronized core reset, so that no message is taken at the edge at which
+the queue takes a core reset (interface, Resets). ECO 1's patches and stage
+stay in `eco/eco1/` and `flow/eco1/`, outside the build and CI, and run at
+227152a. These are changes to the frozen RTL, and run 046
+(`runs/046-release-1.2.rst`) records their reason and tests. It is `make
+signoff SIGNOFF_FLAGS=--release` with the files of commit 7faae62, from an
+empty `build/` (the tile's flow run first as `make tile-handoff`):
 
-- Signed off by the sign-off command: `signoff/tsu_top_eco1.toml` with the
-  release bars gives **SIGNOFF PASS** (31 passed, record 21 of 21; setup
-  +8.4 ps at SS func, +234.3 ps at SS shift, hold +9.1 ps at FF, IR 1.44 %,
-  DRC and LVS clean), with `[frozen]` passing (ports, pins, pin order,
-  outline, clock trees, and placement with the 152 removed gates of the old
-  cones excepted), its goals met (167 cells added, 152 removed, none resized
-  or moved, 506 nets rerouted by the command's count), equivalence of the
-  routed netlist with the patched RTL's synthesis, and bench, coverage,
-  mutants (30 of 30, 19 of 20 control) and gate-level simulation on the
-  patched RTL. The tile's whole sign-off run of the same build with the
-  release bars passes beside it (SIGNOFF PASS, 28 passed, record 21 of 21).
-- Own checks on the ECO's top with release 1.0's tile: flat timing passes at
-  SS and FF in func and shift (setup +0.5 ps at SS func, hold +1.0 ps at FF
-  func, against +0.6 and +0.9 ps in release 1.0), the clock report misses no
-  limit at SS, TT or FF (tiles -0.1 to +13.1 ps from the top's mean at SS),
-  IR per tile instance at 1.25 times passes (worst 2.212 %, u_tile0 VSS, as
-  in release 1.0), and the scan shift simulation (all chains) and the
-  four-state reset simulation of the patched RTL pass.
-- Bench: the new run `count_rules` passes on the patched RTL and fails on
-  release 1.0's, where `ring` also fails since its model now counts bit 4
-  (`make eco1-bench-release`).
-- Release 1.0 rebuilt on this machine first gave run 043's figures (tile
-  sign-off setup +9.8 ps, hold +0.9 ps; top post-route stage setup 8.3 ps,
-  hold 9.3 ps, tiles +0.0 to +13.2 ps). Its files (`rtl/`, `tb/`, `model/`,
-  the constraints, the flow's scripts, `signoff/tsu_top.toml`) are
-  unchanged, so release 1.0 still builds with `make signoff`.
-- Hand-off: `make eco1` builds the ECO's set in `build/eco1/handoff` (GDS,
-  LEF, Liberty at SS, TT and FF, netlist, SPEF, the routed database, and
-  stand-alone SDCs of each mode and corner beside the source SDCs).
-- Open and noticed: 130 of the 356 rerouted nets have no changed pin (their
-  first metal lies over a new gate, whose pins the router cannot reach under
-  it); see the record.
+- Tile: its routed DEFs equal release 1.0's, and its sign-off with the
+  release bars gives **SIGNOFF PASS** (28 passed, record 21 of 21; setup
+  +9.8 ps at SS, hold +0.9 ps at FF). The scan shift simulation of the final
+  tile, the four-state reset simulations of both levels and the formal proof
+  pass.
+- Top: **open**. The flow routed it with no violation, but its post-route
+  stage (`flow/top/eco.tcl`) stopped in its incremental detailed route on a
+  pin without an access point (DRT-1231), so there is no final top database
+  of release 1.2, and its whole sign-off, flat timing, clock report, IR per
+  tile instance, size report and top scan simulation have not run. It stands
+  in `signoff/pending` (`top_layout`) with the figures before the stage.
+- Bench and probe: the new run `reset_handshake` fails on the old reset path
+  and passes; a run of the top's sign-off with `--only
+  lock,design,bench,mutants` passed (bench 16 of 16, mutants 30 of 30 and
+  19 of 20 control); the reset probe matches the new edges at all four ring
+  phases.
+- CI also builds the top's floorplan on an abstract of the tile's floorplan
+  and checks its tiles, channels, crook, pins, supplies and taps; `.ci/run`
+  passed 10 of 10 on a clean clone of d4ed446.
+
+**Release 1.1** is commit 227152a: release 1.0 with ECO 1 made on its
+routed top (`eco/eco1/` patches, the stage `flow/eco1/apply.tcl`, and
+`signoff/tsu_top_eco1.toml` with a `[frozen]` table). Run 045
+(`runs/045-eco1.rst`) gives **SIGNOFF PASS** with the release bars (31
+passed, record 21 of 21; setup +8.4 ps at SS func, hold +9.1 ps at FF, IR
+1.44 %, DRC and LVS clean; 167 cells added, 152 removed, none resized or
+moved), beside the tile's SIGNOFF PASS (28 passed); flat timing (setup
++0.5 ps, hold +1.0 ps), clock report, IR per tile instance (2.212 %), scan
+shift and four-state simulations pass on the ECO's top.
 
 **Release 1.0** is commit b636af9, and the figures below come from its
 release run (run 043, `runs/043-release.rst`): `make signoff
@@ -146,7 +148,8 @@ needs Rumur (Debian package `rumur`) and is not part of CI.
 | `make top` | the top from synthesis to GDS and its hand-off set, on the tile's views |
 | `make handoff` | after `make signoff`: the hand-off set of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), the routed databases and the IR maps at 1.25 times the virus power (those of `make signoff` unless older than their inputs), in `build/handoff` |
 | `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks (`scripts/signoff_all.sh`), in four phases whose steps run side by side, and no later phase after a failed build: the tile; the top flow beside the tile's sign-off run and the simulations; the top's sign-off run beside the clock report, flat timing and the top's scan simulation; IR per tile instance and the size report |
-| `make scan-sim-tile`, `make scan-sim-top` | scan shift simulation through every chain |
+| `make scan-sim-tile`, `make scan-sim-top` | scan shift simulation through every chain of the final routed databases, the top's with the final tile |
+| `make ci-floorplan-top`, `make ci-placed-top`, `make check-floorplan-top` | the top's floorplan on an abstract of the tile's floorplan, and its tile, channel, crook, pin, supply and tap checks (in CI) |
 | `make xcheck-tile`, `make xcheck-top` | four-state reset simulation of the control outputs |
 | `make reset-probe` | the reset edges of the top's RTL and a tile shift with both resets low, the figures of the integration notes' reset tables |
 | `make flat-timing` | flat timing across the hierarchy, SS and FF, func and shift |
@@ -156,8 +159,6 @@ needs Rumur (Debian package `rumur`) and is not part of CI.
 | `make model` | the Rumur models of the update protocol |
 | `make handoff-sdc` | stand-alone SDCs of each level, mode and corner, written by `write_sdc` on the routed database and held to the source SDC's slack at every endpoint |
 | `make clock-stages` | the clock path's stages from `clk` to a tile register at SS, for the integration notes |
-| `make eco1` | release 1.1: synthesis of the patched RTL, the ECO stage on release 1.0's routed top (built first if missing), the ECO's sign-off run beside the tile's, its own checks (flat timing, clock report, IR per tile instance, scan shift, four-state), the patched bench on release 1.0's RTL, and its hand-off set in `build/eco1/handoff` |
-| `make eco1-bench-release` | the patched bench on release 1.0's RTL, where the new run `count_rules` (and `ring`, whose model counts bit 4) must fail and the rest pass |
 
 `build/` holds every generated file and is never committed.
 
