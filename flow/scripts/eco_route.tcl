@@ -223,22 +223,20 @@ proc reroute_changes {stage drc_report} {
 
   # The detailed router assigns tracks to every guide it reads, even on a net that
   # keeps its wires. The guides of those nets are therefore cleared, so the router
-  # takes only the rerouted nets. Those within 1 um of a changed cell keep a
-  # copy, since the router can find no access to a pin there (DRT-1231) until its
-  # net is routed again too.
-  set beside [nets_over_cells $changed $rerouted 1.0]
+  # takes only the rerouted nets. Each keeps a copy: where the router rips up such
+  # a net beside a new wire, it finds no access to its pins (DRT-1231) until the
+  # net is routed again from its guides.
   set kept [dict create]
   foreach net [$block getNets] {
     if {![$net isSpecial] && ![dict exists $rerouted [$net getName]] && [$net getWire] ne "NULL"} {
-      if {[dict exists $beside [$net getName]]} {
-        dict set kept [$net getName] [lmap guide [$net getGuides] {
-          set box [$guide getBox]
-          list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]
-        }]
-      }
+      dict set kept [$net getName] [lmap guide [$net getGuides] {
+        set box [$guide getBox]
+        list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]
+      }]
       $net clearGuides
     }
   }
+  puts "$stage: guides of [dict size $kept] nets that keep their wires set aside"
 
   # Clock nets that keep their wires lose the tree's non-default rule until the
   # route ends. The router checks their pins and vias against the rule's double
@@ -254,6 +252,9 @@ proc reroute_changes {stage drc_report} {
   }
   puts "$stage: [dict size $rules] clock nets routed without their non-default rule"
 
+  # Each DRT-1231 stops the route before it writes anything; the net of that pin
+  # loses its wires, takes back its guides and non-default rule, and the route
+  # starts again.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1} error]
@@ -261,18 +262,23 @@ proc reroute_changes {stage drc_report} {
     if {!$failed} {
       break
     }
-    if {$attempt > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+    if {$attempt > 12 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
       error $error
     }
     set iterm [$block findITerm [string map {\\ {}} $pin]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![dict exists $kept [[$iterm getNet] getName]]} {
-      error "$stage: pin $pin has no access point, and its net is not one that keeps a guide copy"
+      error "$stage: pin $pin has no access point, and its net is not one that keeps its wires"
     }
     set net [$iterm getNet]
     odb::dbWire_destroy [$net getWire]
     foreach guide [dict get $kept [$net getName]] {
       lassign $guide layer via_layer x0 y0 x1 y1 congested
       odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+    }
+    dict unset kept [$net getName]
+    if {[dict exists $rules [$net getName]]} {
+      $net setNonDefaultRule [lindex [dict get $rules [$net getName]] 1]
+      dict unset rules [$net getName]
     }
     puts "$stage: $pin has no access point, its net [$net getName] is routed again"
   }
