@@ -265,7 +265,11 @@ proc reroute_changes {stage drc_report} {
     if {$attempt > 12 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
       error $error
     }
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    # The database keeps the escapes of the names that the message prints.
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![dict exists $kept [[$iterm getNet] getName]]} {
       error "$stage: pin $pin has no access point, and its net is not one that keeps its wires"
     }
