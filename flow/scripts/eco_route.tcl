@@ -199,6 +199,14 @@ proc report_guide_reach {stage rerouted} {
 
 # The incremental route of every net that the changes touched. Returns the
 # number of nets rerouted.
+#
+# The detailed router keeps its own copy of the design from one detailed_route
+# to the next, so a route that stops cannot be started again in the same run:
+# the wires that it had torn up stay torn up (run 047, 1,775 markers that no
+# pass removed). A pin without an access point (DRT-1231) therefore ends the
+# run with status 3, after its net is added to the file that ECO_RESTORE_NETS
+# names; flow/scripts/until_routed.sh starts the stage again, and each net in
+# that file loses its wires and is routed again from the guides that it kept.
 proc reroute_changes {stage drc_report} {
   set block [ord::get_db_block]
   set changed [changed_cells]
@@ -214,29 +222,40 @@ proc reroute_changes {stage drc_report} {
   puts "$stage: [llength $changed] cells changed, [dict size $rerouted] nets rerouted,\
  [expr {[dict size $rerouted] - $pin_nets}] of them for the metal over changed cells"
 
+  set restored [dict create]
+  if {[info exists ::env(ECO_RESTORE_NETS)] && [file exists $::env(ECO_RESTORE_NETS)]} {
+    set channel [open $::env(ECO_RESTORE_NETS)]
+    foreach name [split [string trim [read $channel]] \n] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getGuides] eq ""} {
+        close $channel
+        error "$stage: $name, listed to be routed again, is no net with guides"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set restored $name $net
+    }
+    close $channel
+  }
+  puts "$stage: [dict size $restored] nets routed again from their own guides after a pin without access point"
+
   global_route -end_incremental -congestion_report_file [file rootname $drc_report]_congestion.rpt
   if {[dict size $rerouted] == 0} {
     puts "$stage: nothing to route"
     return 0
   }
   report_guide_reach $stage $rerouted
+  set routed [dict merge $rerouted $restored]
 
   # The detailed router assigns tracks to every guide it reads, even on a net that
   # keeps its wires. The guides of those nets are therefore cleared, so the router
-  # takes only the rerouted nets. Each keeps a copy: where the router rips up such
-  # a net beside a new wire, it finds no access to its pins (DRT-1231) until the
-  # net is routed again from its guides.
-  set kept [dict create]
+  # takes only the nets routed again.
   foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $rerouted [$net getName]] && [$net getWire] ne "NULL"} {
-      dict set kept [$net getName] [lmap guide [$net getGuides] {
-        set box [$guide getBox]
-        list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]
-      }]
+    if {![$net isSpecial] && ![dict exists $routed [$net getName]] && [$net getWire] ne "NULL"} {
       $net clearGuides
     }
   }
-  puts "$stage: guides of [dict size $kept] nets that keep their wires set aside"
 
   # Clock nets that keep their wires lose the tree's non-default rule until the
   # route ends. The router checks their pins and vias against the rule's double
@@ -245,46 +264,31 @@ proc reroute_changes {stage drc_report} {
   set rules [dict create]
   foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && ![dict exists $rerouted [$net getName]]} {
+    if {$rule ne "NULL" && ![dict exists $routed [$net getName]]} {
       dict set rules [$net getName] [list $net $rule]
       $net setNonDefaultRule NULL
     }
   }
   puts "$stage: [dict size $rules] clock nets routed without their non-default rule"
 
-  # Each DRT-1231 stops the route before it writes anything; the net of that pin
-  # loses its wires, takes back its guides and non-default rule, and the route
-  # starts again.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1} error]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {$attempt > 12 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1} error]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
       error $error
     }
     # The database keeps the escapes of the names that the message prints.
     set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL" || [dict exists $routed [$net getName]] || ![info exists ::env(ECO_RESTORE_NETS)]} {
+      error "$stage: pin $pin has no access point, and its net cannot be routed again from guides of its own"
     }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![dict exists $kept [[$iterm getNet] getName]]} {
-      error "$stage: pin $pin has no access point, and its net is not one that keeps its wires"
-    }
-    set net [$iterm getNet]
-    odb::dbWire_destroy [$net getWire]
-    foreach guide [dict get $kept [$net getName]] {
-      lassign $guide layer via_layer x0 y0 x1 y1 congested
-      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-    }
-    dict unset kept [$net getName]
-    if {[dict exists $rules [$net getName]]} {
-      $net setNonDefaultRule [lindex [dict get $rules [$net getName]] 1]
-      dict unset rules [$net getName]
-    }
-    puts "$stage: $pin has no access point, its net [$net getName] is routed again"
+    set channel [open $::env(ECO_RESTORE_NETS) a]
+    puts $channel [$net getName]
+    close $channel
+    puts "$stage: $pin has no access point; its net [$net getName] is listed to be routed again, and the stage starts again"
+    exit 3
   }
   dict for {name item} $rules {
     lassign $item net rule

@@ -216,7 +216,7 @@ $(TILE_ROUTE_ODB): $(TILE_BUILD)/5_2_route.inputs
 # Post-route repair of what the routed wires leave over, with an incremental
 # route of the nets that it touches. A tile with nothing to repair keeps its
 # routes as they are.
-$(TILE_BUILD)/6_final.inputs: flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/port_buffers.tcl $(TILE_CORNER_SETUP) \
+$(TILE_BUILD)/6_final.inputs: flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/until_routed.sh flow/scripts/port_buffers.tcl $(TILE_CORNER_SETUP) \
 		$(TILE_CORNER_REPORT) $(TILE_ROUTE_ODB) FORCE
 	$(call tile_inputs,$(TILE_ECO_FILL_CELLS) $(TILE_ECO_SETUP_MARGIN) $(TILE_ECO_HOLD_MARGIN) \
 		$(TILE_ECO_SLEW_MARGIN) $(TILE_ECO_CAP_MARGIN) $(TILE_HOLD_BUFFER_PERCENT) $(TILE_PORT_BUFFER))
@@ -227,6 +227,7 @@ $(TILE_FINAL_ODB) $(TILE_FINAL_DEF) &: $(TILE_BUILD)/6_final.inputs
 		SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) \
 		SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN) CAP_MARGIN=$(TILE_ECO_CAP_MARGIN) \
 		HOLD_BUFFER_PERCENT=$(TILE_HOLD_BUFFER_PERCENT) \
+		flow/scripts/until_routed.sh $(TILE_BUILD)/reports/6_1_eco_restore.txt \
 		$(TILE_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(TILE_BUILD)/logs/6_1_eco.log
 	grep -q 'Number of violations = 0\.$$\|6_1_eco: nothing to route' $(TILE_BUILD)/logs/6_1_eco.log
 

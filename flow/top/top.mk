@@ -97,7 +97,7 @@ define top_openroad
 	TOP_THREADS=$$threads THREADS=$$threads TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) TOP_VT='$(TOP_VT)' TOP_DONT_USE='$(TOP_DONT_USE)' TOP_MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
 	TOP_SDC=$(TOP_SDC) TOP_REPORTS=$(TOP_BUILD)/reports TILE_LIB=$(TILE_LIB_SLOW) \
 	TILE_LIB_SLOW=$(TILE_LIB_SLOW) TILE_LIB_FAST=$(TILE_LIB_FAST) $(2) \
-	openroad -threads $$threads -no_init -no_splash -exit $(if $(findstring /,$(1)),$(1),flow/top/$(1).tcl) 2>&1 \
+	$(4)openroad -threads $$threads -no_init -no_splash -exit $(if $(findstring /,$(1)),$(1),flow/top/$(1).tcl) 2>&1 \
 	| tee $(TOP_BUILD)/logs/$(notdir $(basename $(1))).log
 endef
 
@@ -241,7 +241,7 @@ $(TOP_NAMES_ODB): $(TOP_BUILD)/names.stamp
 
 # post-route repair with an incremental route of what it touched, which must end
 # without a violation
-$(TOP_BUILD)/eco.stamp: $(TOP_NAMES_ODB) flow/top/eco.tcl flow/scripts/eco_route.tcl flow/top/balance.tcl flow/top/tile_clock.tcl \
+$(TOP_BUILD)/eco.stamp: $(TOP_NAMES_ODB) flow/top/eco.tcl flow/scripts/eco_route.tcl flow/scripts/until_routed.sh flow/top/balance.tcl flow/top/tile_clock.tcl \
     flow/top/corners.tcl flow/scripts/liberty.tcl flow/top/wire_rc.tcl flow/top/timing.tcl $(TILE_VIEWS)/tsu_tile_ss.insertion \
     $(TOP_SDC) constraints/tsu_top.common.sdc top-force
 	$(call top_stamp,$(TOP_ROUTE_THREADS) $(TOP_ECO_CLOCK_TARGET) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) \
@@ -254,7 +254,7 @@ $(TOP_FINAL_ODB) $(TOP_BUILD)/6_final.def &: $(TOP_BUILD)/eco.stamp
 	  TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_TRIM_SIZES='$(TOP_TRIM_SIZES)' \
 	  TOP_ECO_FILL_CELLS='$(TOP_ECO_FILL_CELLS)' TOP_ECO_FLAT_SETUP=$(TOP_ECO_FLAT_SETUP) \
 	  TOP_ECO_TILE_HOLD_FLOOR=$(TOP_ECO_TILE_HOLD_FLOOR) TOP_ECO_FLAT_HOLD=$(TOP_ECO_FLAT_HOLD) \
-	  TOP_ECO_INPUT_SIZES='$(TOP_ECO_INPUT_SIZES)',$(TOP_ROUTE_THREADS))
+	  TOP_ECO_INPUT_SIZES='$(TOP_ECO_INPUT_SIZES)',$(TOP_ROUTE_THREADS),flow/scripts/until_routed.sh $(TOP_BUILD)/reports/6_3_eco_restore.txt )
 	grep -q 'Number of violations = 0\.$$\|6_3_eco: nothing to route' $(TOP_BUILD)/logs/eco.log
 
 top-route: $(TOP_FINAL_ODB)
