@@ -209,7 +209,8 @@ Update message
 
 ``upd_data`` is taken at every edge at which ``upd_valid`` and ``upd_ready``
 are both high. ``upd_ready`` is the AND of two ``clk`` registers, the queue's
-room flag and a copy of the synchronized core reset, so it depends on no input
+room flag and the synchronized core reset (the second stage of its
+synchronizer), so it depends on no input
 in the same cycle, ``upd_valid`` included. It is 1 when the queue holds fewer
 than eight messages after the previous edge, outside a core reset, whose edges
 are given under Resets. A message offered while ``upd_ready`` is 0 is not

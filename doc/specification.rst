@@ -366,9 +366,9 @@ its contents, so after the reset all results are misses until the table
 manager has recovered the table. While the reset lasts ``upd_ready``,
 ``res_valid`` and ``mem_wr_en`` are 0, and lookups are dropped.
 
-``upd_ready`` is the AND of the queue's room register and a copy of the
-synchronized reset, a flop at the port that loads from the first stage of the
-reset synchronizer. It falls with the synchronized reset, one edge before the
+``upd_ready`` is the AND of the queue's room register and the synchronized
+reset, the second stage of the reset synchronizer, whose first stage feeds
+nothing else. It falls with the synchronized reset, one edge before the
 queue takes the reset, so the queue takes no message at the edge that empties
 it. Messages taken at the two edges before it are lost with the queue.
 
@@ -826,8 +826,6 @@ lookup's result would have to be delayed by about 46 cycles in new registers
 (``eco/eco1/``) and stage (``flow/eco1/``) run at commit 227152a, the
 commit of release 1.1.
 
-Release 1.2 gates ``upd_ready`` with a copy of the synchronized core reset's
-second stage, placed at the port and fed from the synchronizer's first stage,
-so the port closes at edge 2 of a core reset's assertion together with the
-synchronized reset. The copy adds one register to the top. The tile's
-synthesized netlist is unchanged.
+Release 1.2 gates ``upd_ready`` with the synchronized core reset, the second
+stage of its synchronizer, so the port closes at edge 2 of a core reset's
+assertion together with that reset. The tile's RTL is that of release 1.0.

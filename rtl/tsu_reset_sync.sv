@@ -1,11 +1,10 @@
 module tsu_reset_sync (
   input  logic clk,
   input  logic async_rst_n,
-  output logic sync_rst_n,
-  // the first stage, for a copy of the second stage elsewhere that must fall
-  // at the same edge as sync_rst_n
-  output logic first_stage
+  output logic sync_rst_n
 );
+
+  logic first_stage;
 
   // assertion and release are both taken on the clock, so the clock must run during reset
   always_ff @(posedge clk) begin

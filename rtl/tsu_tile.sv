@@ -53,15 +53,13 @@ module tsu_tile
   tsu_reset_sync u_core_reset_sync (
     .clk        (clk),
     .async_rst_n(rst_n),
-    .sync_rst_n (core_reset_n),
-    .first_stage()
+    .sync_rst_n (core_reset_n)
   );
 
   tsu_reset_sync u_ring_reset_sync (
     .clk        (ring_clk),
     .async_rst_n(ring_rst_n),
-    .sync_rst_n (ring_reset_n),
-    .first_stage()
+    .sync_rst_n (ring_reset_n)
   );
 
   // registers and ring node

@@ -42,21 +42,18 @@ module tsu_top
 
   // resets
   logic sync_rst_n;
-  logic first_rst_n;
   logic ring_sync_rst_n;
 
   tsu_reset_sync u_rst_sync (
     .clk(clk),
     .async_rst_n(rst_n),
-    .sync_rst_n(sync_rst_n),
-    .first_stage(first_rst_n)
+    .sync_rst_n(sync_rst_n)
   );
 
   tsu_reset_sync u_ring_rst_sync (
     .clk(ring_clk),
     .async_rst_n(ring_rst_n),
-    .sync_rst_n(ring_sync_rst_n),
-    .first_stage()
+    .sync_rst_n(ring_sync_rst_n)
   );
 
   // update sequencer
@@ -81,7 +78,6 @@ module tsu_top
   tsu_update_seq u_update_seq (
     .clk(clk),
     .rst_n(sync_rst_n),
-    .first_rst_n(first_rst_n),
     .upd_valid(upd_valid),
     .upd_data(upd_data),
     .upd_ready(upd_ready),

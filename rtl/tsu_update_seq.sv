@@ -2,9 +2,8 @@ module tsu_update_seq
   import tsu_pkg::*;
 (
   input  logic clk,
+  // the synchronized core reset, which also closes upd_ready
   input  logic rst_n,
-  // the first stage of rst_n's synchronizer
-  input  logic first_rst_n,
   input  logic upd_valid,
   // bits 191 to 178 of a message are ignored
   // verilator lint_off UNUSEDSIGNAL
@@ -49,12 +48,10 @@ module tsu_update_seq
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0] buffer_count;
   logic head_valid;
-  // room in the queue after the previous edge, and a copy of the synchronized
-  // reset's second stage placed at the port: upd_ready falls with the
-  // synchronized reset, so no message is taken at the edge at which the queue
-  // takes its reset
+  // room in the queue after the previous edge; upd_ready falls with the
+  // synchronized reset itself, the synchronizer's second stage, so no message
+  // is taken at the edge at which the queue takes its reset
   logic room;
-  logic port_rst_n;
   logic [STORED_BITS-1:0] head;
 
   logic [INSERT_BITS-1:0] inserts;
@@ -196,11 +193,7 @@ module tsu_update_seq
   logic [COUNT_BITS-1:0] buffer_count_next;
   logic [COUNT_BITS-1:0] depth_next;
 
-  always_ff @(posedge clk) begin
-    port_rst_n <= first_rst_n;
-  end
-
-  assign upd_ready = room && port_rst_n;
+  assign upd_ready = room && rst_n;
   assign push = upd_valid && upd_ready;
   assign head_load = (buffer_count != '0) && (!head_valid || pop);
   assign head_valid_next = head_load || (head_valid && !pop);
