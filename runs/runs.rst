@@ -459,3 +459,14 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
      - 0 (top detailed route)
      - n/a
      - tile DEFs equal release 1.0's; top route stage's first hold repair 45 min (4,323 endpoints); see the record
+   * - 047
+     - tsu_tile, tsu_top
+     - 040df0f
+     - release 1.2: the top's post-route stage starts again after a DRT-1231 and routes with 0 violations; sign-off with the release bars: tile SIGNOFF PASS, 28 passed; top SIGNOFF FAIL, 28 passed, crossings (upd_ready's copy of the synchronized reset loaded from the synchronizer's first stage) and record (cell area 2.2 % below release 1.0's, renewed by a --record run)
+     - +9.8 (tile sign-off); +18.1 (top sign-off, SS func)
+     - 0
+     - +0.9 (tile sign-off, FF); +9.2 (top sign-off, FF)
+     - 0
+     - 0 (top post-route route)
+     - 3,182.5 (top)
+     - flat timing SS func setup -0.1 ps on scan_in[88] into tile 4, the rest pass; clock report and scan shift pass; 198,738 instances; see the record

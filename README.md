@@ -15,51 +15,56 @@ resolver and the register-ring entry.
 The routed top: the eight tiles on the arm under the M9 straps, the north strip
 with the write-distribution regions, the leg at the east end, and the crook
 (obstructed) above the arm. Picture made by `scripts/layout_image.tcl` from
-the routed top of the release run (run 043, commit b636af9,
-`build/flow_top/6_final.odb`).
+the routed top of run 047 (release 1.2's layout with the files of commit
+040df0f, `build/flow_top/6_final.odb`), which is not signed off (below).
 
 ## Status
 
-The RTL on main is that of release 1.2, which is not yet released: its
-layout of both levels and the top's whole sign-off are open. Releases 1.1 and
-1.0 are signed off and build at their own commits.
+The RTL on main is that of release 1.2, which is not yet released. Releases
+1.1 and 1.0 are signed off and build at their own commits.
 
 | release | commit | what it is | how to build | figures from |
 |---|---|---|---|---|
-| 1.2 (open) | main | a new layout of both levels: ECO 1's rules in the RTL, and `upd_ready` falling with the synchronized core reset | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff` | run 046 (in part) |
+| 1.2 (open) | main | a new layout of both levels: ECO 1's rules in the RTL, and `upd_ready` falling with the synchronized core reset | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff` | run 047, on the RTL before the last change (below) |
 | 1.1 | 227152a | release 1.0 with ECO 1 on the routed top (error bit 4 counted, lookup count held while lookups are disabled); tile unchanged | `make eco1 SIGNOFF_FLAGS=--release` at 227152a (builds release 1.0's databases first if needed) | run 045 |
 | 1.0 | b636af9 | the frozen RTL, both levels signed off | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, at b636af9 | run 043 |
 
 **Release 1.2** (open) changes the top's RTL in two ways (specification,
 Releases and ECOs). ECO 1's rules are in `rtl/`, `tb/` and `model/`, and
-`upd_ready` is the queue's room register ANDed with a copy of the
-synchronized core reset, so that no message is taken at the edge at which
-the queue takes a core reset (interface, Resets). ECO 1's patches and stage
-stay in `eco/eco1/` and `flow/eco1/`, outside the build and CI, and run at
-227152a. These are changes to the frozen RTL, and run 046
-(`runs/046-release-1.2.rst`) records their reason and tests. It is `make
-signoff SIGNOFF_FLAGS=--release` with the files of commit 7faae62, from an
-empty `build/` (the tile's flow run first as `make tile-handoff`):
+`upd_ready` is the queue's room register ANDed with the synchronized core
+reset, so that no message is taken at the edge at which the queue takes a
+core reset (interface, Resets). ECO 1's patches and stage stay in
+`eco/eco1/` and `flow/eco1/`, outside the build and CI, and run at 227152a.
+These are changes to the frozen RTL; runs 046 and 047
+(`runs/046-release-1.2.rst`, `runs/047-release-1.2.rst`) record their reason,
+tests and layout.
 
-- Tile: its routed DEFs equal release 1.0's, and its sign-off with the
-  release bars gives **SIGNOFF PASS** (28 passed, record 21 of 21; setup
-  +9.8 ps at SS, hold +0.9 ps at FF). The scan shift simulation of the final
-  tile, the four-state reset simulations of both levels and the formal proof
+Run 047 is `make signoff SIGNOFF_FLAGS=--release` with the files of commit
+040df0f, in the tree of run 046 (whose top stages up to detailed routing it
+reused). In that RTL the gate of `upd_ready` was a copy of the synchronized
+reset loaded from the synchronizer's first stage:
+
+- Tile: **SIGNOFF PASS** with the release bars (28 passed, record 21 of 21;
+  setup +9.8 ps at SS, hold +0.9 ps at FF); its routed DEFs equal release
+  1.0's. Scan shift simulation, four-state reset simulations of both levels
+  and the formal proof pass.
+- Top: **SIGNOFF FAIL** with the release bars, 28 passed, failed crossings
+  and record. Crossings: the synchronizer's first stage fed the copy beside
+  the second stage, so the two could settle a cycle apart. The record check
+  failed on the cell area (3,182.5 against release 1.0's 3,255.7 um2, 2.2 %),
+  and a `--record` run of the figure checks renewed `runs/signoff.csv`.
+  Every other check passed: setup +18.1 ps at SS func and +268.4 ps at SS
+  shift, hold +9.2 ps at FF, IR 1.12 % VDD and 1.44 % VSS, DRC, LVS, SDC and
+  clock audits. Scan shift simulation of the final databases (181 chains)
+  and the clock report (0 limits missed) pass. Flat timing misses setup by
+  0.1 ps at SS func on one path (`scan_in[88]` into tile 4); the other three
   pass.
-- Top: **open**. The flow routed it with no violation, but its post-route
-  stage (`flow/top/eco.tcl`) stopped in its incremental detailed route on a
-  pin without an access point (DRT-1231), so there is no final top database
-  of release 1.2, and its whole sign-off, flat timing, clock report, IR per
-  tile instance, size report and top scan simulation have not run. It stands
-  in `signoff/pending` (`top_layout`) with the figures before the stage.
-- Bench and probe: the new run `reset_handshake` fails on the old reset path
-  and passes; a run of the top's sign-off with `--only
-  lock,design,bench,mutants` passed (bench 16 of 16, mutants 30 of 30 and
-  19 of 20 control); the reset probe matches the new edges at all four ring
-  phases.
-- CI also builds the top's floorplan on an abstract of the tile's floorplan
-  and checks its tiles, channels, crook, pins, supplies and taps; `.ci/run`
-  passed 10 of 10 on a clean clone of d4ed446.
+- On main, after run 047, `upd_ready` is gated by the synchronizer's second
+  stage itself, whose first stage feeds nothing else, and the tile's RTL is
+  release 1.0's again. The top's bench, coverage and mutants, the four-state
+  simulation and the reset probe ran on this RTL (run 047's record); its
+  layout and whole sign-off have not run.
+- `signoff/pending` lists `top_crossings` and `flat_timing`.
 
 **Release 1.1** is commit 227152a: release 1.0 with ECO 1 made on its
 routed top (`eco/eco1/` patches, the stage `flow/eco1/apply.tcl`, and
