@@ -65,6 +65,9 @@ reset loaded from the synchronizer's first stage:
   simulation and the reset probe ran on this RTL (run 047's record); its
   layout and whole sign-off have not run.
 - `signoff/pending` lists `top_crossings` and `flat_timing`.
+- `.ci/run` passed 10 of 10 on a clean clone of 1c9f81c
+  (CI builds the top's floorplan on an abstract of the tile's floorplan and
+  checks its tiles, channels, crook, pins, supplies and taps).
 
 **Release 1.1** is commit 227152a: release 1.0 with ECO 1 made on its
 routed top (`eco/eco1/` patches, the stage `flow/eco1/apply.tcl`, and
