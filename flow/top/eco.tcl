@@ -162,8 +162,9 @@ hold_clock_trees
 # less than TOP_ECO_FLAT_SETUP of setup here, worst first, such a hold buffer
 # is taken out where the path keeps TOP_ECO_TILE_HOLD_FLOOR of hold at FF
 # without it (the buffer's delay read off its pins' early arrivals), a hold
-# buffer that stays takes the low Vt where the floor holds, and the input
-# buffer the size that gives the most setup within the floor.
+# buffer that stays takes the low Vt where the floor holds, and the other
+# buffers on the way (below) the size that gives the most setup within the
+# floor.
 proc tile_input_behind {inst} {
   set nets [list [[$inst findITerm Y] getNet]]
   while {[llength $nets]} {
@@ -234,16 +235,33 @@ foreach entry $candidates {
 }
 puts "6_3_eco: $swapped hold buffers in front of tile input pins on the low Vt"
 
-set resized 0
+# The buffers are listed before any is resized: the input buffer where the
+# path has less than TOP_ECO_FLAT_SETUP here, and a repeater where it has less
+# than TOP_ECO_RESIZE_SETUP and the repeater's output slew at SS is above
+# TOP_ECO_RESIZE_SLEW. Flat timing read scan_in[88] into u_tile4 65.3 ps worse
+# than this stage (+65.2 against -0.1 ps, run 047): an input port's budget
+# counts from the top's mean register arrival with no common path against the
+# tile's tree, which flat timing derates. Four regular-Vt BUFx3 repeaters
+# with 120 to 180 ps slews carried that path along the arm.
+set buffers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^input\d+$} $name] || ![tile_input_behind $inst]} {
+  if {![regexp {^[a-z_]+\d+$} $name] || [regexp {^hold\d+$} $name]
+      || ![string match BUF* [[$inst getMaster] getName]] || ![tile_input_behind $inst]} {
     continue
   }
   set out [get_pins $name/Y]
-  if {[get_property $out slack_max] >= $::env(TOP_ECO_FLAT_SETUP)} {
-    continue
+  set setup [get_property $out slack_max]
+  if {[regexp {^input\d+$} $name] ? $setup < $::env(TOP_ECO_FLAT_SETUP)
+      : $setup < $::env(TOP_ECO_RESIZE_SETUP) && [get_property $out slew_max] > $::env(TOP_ECO_RESIZE_SLEW)} {
+    lappend buffers [list $setup $name]
   }
+}
+set resized 0
+foreach entry [lsort -real -index 0 $buffers] {
+  set name [lindex $entry 1]
+  set inst [$block findInst $name]
+  set out [get_pins $name/Y]
   set kept [$inst getMaster]
   set best [list [get_property $out slack_max] $kept]
   $inst setDoNotTouch 0
@@ -259,7 +277,7 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-puts "6_3_eco: $resized input buffers in front of tile input pins resized"
+puts "6_3_eco: $resized of [llength $buffers] buffers in front of tile input pins resized"
 
 # The same comparison read the tiles' results into the top's registers 18 ps
 # worse in hold at FF than this stage (u_tile7 into the resolver, -8.1 against

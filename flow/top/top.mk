@@ -56,8 +56,13 @@ TOP_ECO_HOLD_MARGIN := 10
 TOP_ECO_SLEW_MARGIN := 10
 # Paths across the tile pins, which flat timing reads worse than the tile views
 # (run 041): on the way into a tile, a path with less than TOP_ECO_FLAT_SETUP
-# of setup at SS loses its top hold buffers, or takes the low Vt for them and a
-# larger input buffer, while it keeps TOP_ECO_TILE_HOLD_FLOOR of hold at FF.
+# of setup at SS loses its top hold buffers, or takes the low Vt for them and
+# for its input buffer the size of TOP_ECO_INPUT_SIZES that gives the most
+# setup, while it keeps TOP_ECO_TILE_HOLD_FLOOR of hold at FF. A path with
+# less than TOP_ECO_RESIZE_SETUP does the same for each repeater whose output
+# slew at SS is above TOP_ECO_RESIZE_SLEW: flat timing read scan_in[88] into
+# u_tile4 65.3 ps worse than the stage, behind repeaters with 120 to 180 ps
+# slews (run 047).
 # Flat timing read the read-data bits up to 32.2 ps worse in setup and 14.6 ps
 # worse in hold, and lkup_valid below zero with 34 ps or more here (runs 041,
 # 042). The top's registers
@@ -67,6 +72,8 @@ TOP_ECO_FLAT_SETUP := 38
 TOP_ECO_TILE_HOLD_FLOOR := 16
 TOP_ECO_FLAT_HOLD := 15
 TOP_ECO_INPUT_SIZES := BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+TOP_ECO_RESIZE_SETUP := 80
+TOP_ECO_RESIZE_SLEW := 60
 
 # routing, clock nets on the two lowest-resistance layers
 TOP_CLOCK_LAYERS := M6-M7
@@ -246,7 +253,7 @@ $(TOP_BUILD)/eco.stamp: $(TOP_NAMES_ODB) flow/top/eco.tcl flow/scripts/eco_route
     $(TOP_SDC) constraints/tsu_top.common.sdc top-force
 	$(call top_stamp,$(TOP_ROUTE_THREADS) $(TOP_ECO_CLOCK_TARGET) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) \
 	  $(TOP_ECO_SLEW_MARGIN) $(TOP_TRIM_SIZES) $(TOP_ECO_FILL_CELLS) $(TOP_ECO_FLAT_SETUP) $(TOP_ECO_TILE_HOLD_FLOOR) \
-	  $(TOP_ECO_FLAT_HOLD) $(TOP_ECO_INPUT_SIZES))
+	  $(TOP_ECO_FLAT_HOLD) $(TOP_ECO_INPUT_SIZES) $(TOP_ECO_RESIZE_SETUP) $(TOP_ECO_RESIZE_SLEW))
 
 $(TOP_FINAL_ODB) $(TOP_BUILD)/6_final.def &: $(TOP_BUILD)/eco.stamp
 	$(call top_openroad,eco,TOP_IN=$(TOP_NAMES_ODB) TOP_OUT=$(TOP_FINAL_ODB) TOP_ECO_CLOCK_TARGET=$(TOP_ECO_CLOCK_TARGET) \
@@ -254,7 +261,8 @@ $(TOP_FINAL_ODB) $(TOP_BUILD)/6_final.def &: $(TOP_BUILD)/eco.stamp
 	  TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_TRIM_SIZES='$(TOP_TRIM_SIZES)' \
 	  TOP_ECO_FILL_CELLS='$(TOP_ECO_FILL_CELLS)' TOP_ECO_FLAT_SETUP=$(TOP_ECO_FLAT_SETUP) \
 	  TOP_ECO_TILE_HOLD_FLOOR=$(TOP_ECO_TILE_HOLD_FLOOR) TOP_ECO_FLAT_HOLD=$(TOP_ECO_FLAT_HOLD) \
-	  TOP_ECO_INPUT_SIZES='$(TOP_ECO_INPUT_SIZES)',$(TOP_ROUTE_THREADS),flow/scripts/until_routed.sh $(TOP_BUILD)/reports/6_3_eco_restore.txt )
+	  TOP_ECO_INPUT_SIZES='$(TOP_ECO_INPUT_SIZES)' TOP_ECO_RESIZE_SETUP=$(TOP_ECO_RESIZE_SETUP) \
+	  TOP_ECO_RESIZE_SLEW=$(TOP_ECO_RESIZE_SLEW),$(TOP_ROUTE_THREADS),flow/scripts/until_routed.sh $(TOP_BUILD)/reports/6_3_eco_restore.txt )
 	grep -q 'Number of violations = 0\.$$\|6_3_eco: nothing to route' $(TOP_BUILD)/logs/eco.log
 
 top-route: $(TOP_FINAL_ODB)
