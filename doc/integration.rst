@@ -500,15 +500,17 @@ no recovery: registers and the table keep their contents.
 What is open
 ------------
 
-The figures of release 1.0 (run 043, commit b636af9) and what is not yet
+The figures of release 1.2 (run 048, commit c4278a4) and what is not yet
 checked; the README carries the same list, and ``signoff/pending`` is empty.
 
 - Sign-off: SIGNOFF PASS at tsu_tile and tsu_top with the release bars
-  (top setup +8.3 ps at SS, hold +9.3 ps at FF, DRC, LVS, SDC and clock
-  audits included), in one ``make signoff`` from an empty build.
+  (top setup +3.5 ps at SS, hold +8.1 ps at FF, DRC, LVS, SDC and clock
+  audits included). The run reused the stages of an earlier tree whose
+  inputs were unchanged; release 1.0 (run 043, commit b636af9) was one
+  ``make signoff`` from an empty build.
 - Flat timing passes at SS and FF in func and shift, with thin margins:
-  setup +0.6 ps at SS func and hold +0.9 ps at FF func, where the top's own
-  sign-off, which times the tiles by their views, reads +8.3 ps and +9.3 ps.
+  setup +3.5 ps at SS func and hold +1.3 ps at FF func, where the top's own
+  sign-off, which times the tiles by their views, reads +3.5 ps and +8.1 ps.
   A chip-level timing run that reads the tiles flat should expect the
   smaller figures.
 - Each level's SPEF for the three corners is one extraction: ASAP7 has one

@@ -10,8 +10,8 @@ and applies inserts, moves and deletes from the table manager without letting
 any lookup see half of an update.
 
 The block is built in ASAP7 as eight identical hardened tiles under a top
-level, 198,647 placed instances (planned at about 175,000, see Size) and no
-macros. Ports, field layouts, the register map and the outcome wherever requests meet are given in
+level, 198,464 placed instances in release 1.2 (planned at about 175,000,
+see Size) and no macros. Ports, field layouts, the register map and the outcome wherever requests meet are given in
 :doc:`interface`, and the constants in ``rtl/tsu_pkg.sv``. This document gives
 the design behind them.
 
@@ -715,35 +715,35 @@ INDEX_BITS  Status     Synthesized Placed cells Flops   Cell area   Run
 =========== ========== =========== ============ ======= =========== =====
 
 The plan's 175,000 instances, 20,000 in each tile and 15,000 in the top,
-counted the synthesized logic. The routed release (run 043) places 198,647,
-13.5 % more: 21,040 in each tile and 30,327 in the top, taps included and
+counted the synthesized logic. Release 1.2 (run 048) places 198,464,
+13.4 % more: 21,040 in each tile and 30,144 in the top, taps included and
 fill aside. Its logic (flops, combinational cells, clock gates and tie
-cells) comes to 124,165 instances, 71 % of the plan. The other 74,482 are
+cells) comes to 124,346 instances, 71 % of the plan. The other 74,118 are
 cells that the flow adds and the plan did not count. Hold buffers are the
 largest part. Each tile takes 3,702, most of them for about 1,100 input
 ports that need 50 to 75 ps of hold delay inside the tile, and the top
-takes 4,311, 3,900 of them on the nets outside its modules. The top also
+takes 3,978. The top also
 buffers 6,816 of its 6,845 signal ports, of which 5,976 are the tiles'
 memory ports that pass through it, and its rows across the L hold 3,510
-taps and end caps. The size of the design is therefore 198,647 instances in
+taps and end caps. The size of the design is therefore 198,464 instances in
 place of the planned 175,000. ``make size-report`` breaks it down as follows
-on a rebuild of the release, whose totals equal run 043's (design = 8 x
-tile + top).
+in run 048 (design = 8 x tile + top); release 1.0 (run 043) placed 198,647,
+with 30,327 in the top.
 
 ============================== ======= ======= ========
 Class                          Tile    Top     Design
 ============================== ======= ======= ========
 Flops                          4,738   3,062   40,966
-Combinational logic            9,230   8,657   82,497
+Combinational logic            9,230   8,838   82,678
 Clock gates                    64      6       518
 Tie cells                      1       176     184
-Hold buffers                   3,702   4,311   33,927
+Hold buffers                   3,702   3,978   33,594
 Port buffers                   1,138   6,816   15,920
-Repair cells                   939     3,335   10,847
-Clock tree buffers             508     454     4,518
+Repair cells                   939     3,294   10,806
+Clock tree buffers             508     464     4,528
 Taps and end caps              720     3,510   9,270
-Total                          21,040  30,327  198,647
-Fill and decap, not counted    46,045  114,804 483,164
+Total                          21,040  30,144  198,464
+Fill and decap, not counted    46,045  120,985 489,345
 ============================== ======= ======= ========
 
 Port buffers are those at the logic ports. The tile's buffers at ``clk`` and

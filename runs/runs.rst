@@ -470,3 +470,14 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
      - 0 (top post-route route)
      - 3,182.5 (top)
      - flat timing SS func setup -0.1 ps on scan_in[88] into tile 4, the rest pass; clock report and scan shift pass; 198,738 instances; see the record
+   * - 048
+     - tsu_tile, tsu_top
+     - c4278a4
+     - release 1.2 on the mended reset gate of upd_ready, with the post-route stage's repeater rule for paths into the tiles; sign-off with the release bars: tile SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 30 passed
+     - +9.8 (tile sign-off); +3.5 (top sign-off, SS func)
+     - 0
+     - +0.9 (tile sign-off, FF); +8.1 (top sign-off, FF)
+     - 0
+     - 0 (top post-route route)
+     - 3,169.4 (top)
+     - flat timing, clock report, scan shift, IR per tile instance (2.212 %) pass; 198,464 instances; see the record

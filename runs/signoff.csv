@@ -24,19 +24,19 @@ tsu_top,bench_latency_cycles,50
 tsu_top,bench_lookups_per_cycle,1
 tsu_top,bench_workload_end_ns,32850
 tsu_top,bench_workload_start_ns,29290
-tsu_top,cell_area_um2,3182.51
+tsu_top,cell_area_um2,3169.44
 tsu_top,core_area_um2,111158
 tsu_top,die_area_um2,112198
 tsu_top,excepted_endpoints,388
 tsu_top,exceptions,8
-tsu_top,hold_slack_ns,0.00923
+tsu_top,hold_slack_ns,0.008092
 tsu_top,max_delays_ns,0.889
 tsu_top,period_ns,0.889
-tsu_top,power_mw,113.169
-tsu_top,setup_slack_ns,0.018058
-tsu_top,synth_cells,13455
-tsu_top,timed_endpoints,33128
-tsu_top,wire_length_um,449145
+tsu_top,power_mw,113.114
+tsu_top,setup_slack_ns,0.003542
+tsu_top,synth_cells,13470
+tsu_top,timed_endpoints,33124
+tsu_top,wire_length_um,446331
 tsu_top_eco1,bench_commits,73
 tsu_top_eco1,bench_cycles,37434
 tsu_top_eco1,bench_latency_cycles,50

@@ -15,59 +15,57 @@ resolver and the register-ring entry.
 The routed top: the eight tiles on the arm under the M9 straps, the north strip
 with the write-distribution regions, the leg at the east end, and the crook
 (obstructed) above the arm. Picture made by `scripts/layout_image.tcl` from
-the routed top of run 047 (release 1.2's layout with the files of commit
-040df0f, `build/flow_top/6_final.odb`), which is not signed off (below).
+the routed top of run 048 (release 1.2, files of commit c4278a4,
+`build/flow_top/6_final.odb`).
 
 ## Status
 
-The RTL on main is that of release 1.2, which is not yet released. Releases
-1.1 and 1.0 are signed off and build at their own commits.
+Release 1.2 is signed off at both levels and is the current release; its
+figures are in the table below. Releases 1.1 and 1.0 are signed off and build
+at their own commits.
 
 | release | commit | what it is | how to build | figures from |
 |---|---|---|---|---|
-| 1.2 (open) | main | a new layout of both levels: ECO 1's rules in the RTL, and `upd_ready` falling with the synchronized core reset | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff` | run 047, on the RTL before the last change (below) |
+| 1.2 | c4278a4 | a new layout of both levels: ECO 1's rules in the RTL, and `upd_ready` falling with the synchronized core reset | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff` | run 048 |
 | 1.1 | 227152a | release 1.0 with ECO 1 on the routed top (error bit 4 counted, lookup count held while lookups are disabled); tile unchanged | `make eco1 SIGNOFF_FLAGS=--release` at 227152a (builds release 1.0's databases first if needed) | run 045 |
 | 1.0 | b636af9 | the frozen RTL, both levels signed off | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, at b636af9 | run 043 |
 
-**Release 1.2** (open) changes the top's RTL in two ways (specification,
-Releases and ECOs). ECO 1's rules are in `rtl/`, `tb/` and `model/`, and
-`upd_ready` is the queue's room register ANDed with the synchronized core
-reset, so that no message is taken at the edge at which the queue takes a
-core reset (interface, Resets). ECO 1's patches and stage stay in
-`eco/eco1/` and `flow/eco1/`, outside the build and CI, and run at 227152a.
-These are changes to the frozen RTL; runs 046 and 047
-(`runs/046-release-1.2.rst`, `runs/047-release-1.2.rst`) record their reason,
-tests and layout.
-
-Run 047 is `make signoff SIGNOFF_FLAGS=--release` with the files of commit
-040df0f, in the tree of run 046 (whose top stages up to detailed routing it
-reused). In that RTL the gate of `upd_ready` was a copy of the synchronized
-reset loaded from the synchronizer's first stage:
+**Release 1.2** changes the top's RTL in two ways (specification, Releases
+and ECOs). ECO 1's rules are in `rtl/`, `tb/` and `model/`, and `upd_ready`
+is the queue's room register ANDed with the synchronized core reset (the
+second stage of its synchronizer), so that no message is taken at the edge
+at which the queue takes a core reset (interface, Resets). The tile's RTL is
+release 1.0's. ECO 1's patches and stage stay in `eco/eco1/` and
+`flow/eco1/`, outside the build and CI, and run at 227152a. These are
+changes to the frozen RTL; runs 046 to 048 (`runs/046-release-1.2.rst`,
+`runs/047-release-1.2.rst`, `runs/048-release-1.2.rst`) record their reason,
+tests and layouts. Run 048 is `make signoff SIGNOFF_FLAGS=--release` with
+the files of commit c4278a4; it reused the
+stages of the tree of run 047 whose inputs were unchanged, its top flow ran
+again by `make top` after a restart, and its last two phases ran as the
+same make targets outside `scripts/signoff_all.sh` (the record says how).
 
 - Tile: **SIGNOFF PASS** with the release bars (28 passed, record 21 of 21;
-  setup +9.8 ps at SS, hold +0.9 ps at FF); its routed DEFs equal release
-  1.0's. Scan shift simulation, four-state reset simulations of both levels
-  and the formal proof pass.
-- Top: **SIGNOFF FAIL** with the release bars, 28 passed, failed crossings
-  and record. Crossings: the synchronizer's first stage fed the copy beside
-  the second stage, so the two could settle a cycle apart. The record check
-  failed on the cell area (3,182.5 against release 1.0's 3,255.7 um2, 2.2 %),
-  and a `--record` run of the figure checks renewed `runs/signoff.csv`.
-  Every other check passed: setup +18.1 ps at SS func and +268.4 ps at SS
-  shift, hold +9.2 ps at FF, IR 1.12 % VDD and 1.44 % VSS, DRC, LVS, SDC and
-  clock audits. Scan shift simulation of the final databases (181 chains)
-  and the clock report (0 limits missed) pass. Flat timing misses setup by
-  0.1 ps at SS func on one path (`scan_in[88]` into tile 4); the other three
-  pass.
-- On main, after run 047, `upd_ready` is gated by the synchronizer's second
-  stage itself, whose first stage feeds nothing else, and the tile's RTL is
-  release 1.0's again. The top's bench, coverage and mutants, the four-state
-  simulation and the reset probe ran on this RTL (run 047's record); its
-  layout and whole sign-off have not run.
-- `signoff/pending` lists `top_crossings` and `flat_timing`.
-- `.ci/run` passed 10 of 10 on a clean clone of 1c9f81c
-  (CI builds the top's floorplan on an abstract of the tile's floorplan and
-  checks its tiles, channels, crook, pins, supplies and taps).
+  setup +9.8 ps at SS, hold +0.9 ps at FF, IR 0.44 %); its routed DEFs
+  equal release 1.0's.
+- Top: **SIGNOFF PASS** with the release bars (30 passed, record 21 of 21
+  against run 047's figures; setup +3.5 ps at SS func and +229.1 ps at SS
+  shift, hold +8.1 ps at FF, IR 1.12 % VDD and 1.44 % VSS, DRC, LVS,
+  crossings, SDC and clock audits). A `--record` run of the figure checks
+  renewed the top's rows of `runs/signoff.csv`.
+- Own checks of the same run, 13 of 13 steps: flat timing at SS and FF in
+  func and shift, clock report, scan shift simulation of the final
+  databases of both levels (181 top chains with the final tile), four-state
+  reset simulations, formal proof, size report and IR per tile instance
+  pass. `make handoff` was started after the run and had not ended when
+  this was written (run 048's record).
+- Open: nothing in `signoff/pending`. The top's setup margin is thin
+  (+3.5 ps at SS func, the synchronized reset across the L), as are flat
+  timing's (+3.5 ps of setup, +1.3 ps of hold), and the size is 13.4 % above
+  the planned 175,000 instances (below).
+- `.ci/run` passed 10 of 10 on a clean clone of c4278a4 (CI builds the
+  top's floorplan on an abstract of the tile's floorplan and checks its
+  tiles, channels, crook, pins, supplies and taps).
 
 **Release 1.1** is commit 227152a: release 1.0 with ECO 1 made on its
 routed top (`eco/eco1/` patches, the stage `flow/eco1/apply.tcl`, and
@@ -79,8 +77,8 @@ moved), beside the tile's SIGNOFF PASS (28 passed); flat timing (setup
 +0.5 ps, hold +1.0 ps), clock report, IR per tile instance (2.212 %), scan
 shift and four-state simulations pass on the ECO's top.
 
-**Release 1.0** is commit b636af9, and the figures below come from its
-release run (run 043, `runs/043-release.rst`): `make signoff
+**Release 1.0** is commit b636af9, signed off by its release run (run 043,
+`runs/043-release.rst`): `make signoff
 SIGNOFF_FLAGS=--release` in a clean clone, from an empty `build/`, in one
 invocation, which runs both levels' whole sign-off runs against the release
 bars, followed by `make handoff`. The RTL is frozen from commit 3ec5ef2 (see
@@ -111,27 +109,29 @@ stops after a failed build phase, `make handoff` keeps the IR report of
   SPEF, SDC, the routed databases and the IR maps at 1.25 times). ASAP7 has
   one set of extraction rules, so each level's SPEF of the three corners is
   one extraction.
-- Open: nothing in `signoff/pending`. The flat timing margins are thin
-  (0.6 ps of setup, 0.9 ps of hold), and the size is 13.5 % above the
-  planned 175,000 instances (below).
+- Open at release 1.0: nothing in `signoff/pending`. The flat timing
+  margins were thin (0.6 ps of setup, 0.9 ps of hold), and the size was
+  198,647 instances, 13.5 % above the planned 175,000.
+
+The figures below are release 1.2's, from run 048.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| throughput | 1 lookup per cycle | 1.0 (bench_lookups_per_cycle) | bench `test=workload` in both levels' sign-off runs, run 043 |
+| throughput | 1 lookup per cycle | 1.0 (bench_lookups_per_cycle) | bench `test=workload` in both levels' sign-off runs, run 048 |
 | latency | at most 51 cycles | 50 (bench_latency_cycles) | same |
-| tile setup and hold, both modes, sign-off | met at SS, TT and FF | setup +9.8 ps (SS), hold +0.9 ps (FF); SIGNOFF PASS with the release bars | run 043 |
-| top setup and hold, both modes, sign-off | met at SS, TT and FF | setup +8.3 ps (SS func), +230.0 ps (SS shift), hold +9.3 ps (FF), no slew over the limit; SIGNOFF PASS with the release bars | run 043 |
-| flat timing across the hierarchy | met at SS and FF | setup +0.6 ps (SS func), +91.0 ps (SS shift); hold +0.9 ps (FF func), +2.1 ps (FF shift); all four pass | `make flat-timing`, run 043 |
-| tile registers against the top's mean | within 15 ps at every corner | clock report +0.0 to +13.2 ps (SS), -6.6 to +4.3 ps (TT), -7.6 to +3.0 ps (FF); flat timing +0.2 to +12.7 ps (SS), -7.4 to +2.6 ps (FF) | `make top-clocks` and flat timing, run 043 |
-| adjacent tiles' key-chain registers | within 20 ps at every corner | clock report 13.2 ps (SS); flat 12.5 ps (SS), 9.6 ps (FF) | run 043 |
-| static IR drop at the virus power | tile 0.8 %, top 1.6 % | tile 0.44 %; top VDD 1.12 %, VSS 1.44 % | run 043 |
-| static IR drop per tile instance at 1.25 times | 3 % per rail | worst 2.212 % (u_tile0, VSS: 11.65 mV of the top and 3.84 mV of the tile's own), with the activity of the sign-off runs of both levels on every pin; IR maps in `doc/images/ir/` | `make ir-tiles`, run 043 |
-| SLVT share | at most 32 % of cells | 10.1 % (tile 11.8 %, top 0 %) | `make size-report`, run 043 |
+| tile setup and hold, both modes, sign-off | met at SS, TT and FF | setup +9.8 ps (SS), hold +0.9 ps (FF); SIGNOFF PASS with the release bars | run 048 |
+| top setup and hold, both modes, sign-off | met at SS, TT and FF | setup +3.5 ps (SS func), +229.1 ps (SS shift), hold +8.1 ps (FF), no slew over the limit; SIGNOFF PASS with the release bars | run 048 |
+| flat timing across the hierarchy | met at SS and FF | setup +3.5 ps (SS func), +66.1 ps (SS shift); hold +1.3 ps (FF func), +4.8 ps (FF shift); all four pass | `make flat-timing`, run 048 |
+| tile registers against the top's mean | within 15 ps at every corner | clock report +4.5 to +6.9 ps (SS), -3.9 to +0.2 ps (TT), -6.7 to -1.3 ps (FF); flat timing at most 6.7 ps (SS) and 6.5 ps (FF) | `make top-clocks` and flat timing, run 048 |
+| adjacent tiles' key-chain registers | within 20 ps at every corner | clock report 2.4 ps (SS), 3.4 ps (TT), 3.9 ps (FF); flat 2.3 ps (SS), 3.7 ps (FF) | run 048 |
+| static IR drop at the virus power | tile 0.8 %, top 1.6 % | tile 0.44 %; top VDD 1.12 %, VSS 1.44 % | run 048 |
+| static IR drop per tile instance at 1.25 times | 3 % per rail | worst 2.212 % (u_tile0, VSS: 11.65 mV of the top and 3.84 mV of the tile's own), with the activity of the sign-off runs of both levels on every pin; IR maps in `doc/images/ir/` | `make ir-tiles`, run 048 |
+| SLVT share | at most 32 % of cells | 10.1 % (tile 11.8 %, top 0 %) | `make size-report`, run 048 |
 | tile utilization | 58 % at the floorplan | 57.99 % of the core | run 002 |
-| scan chains | at most 250 flops, balanced | tile 20 x 231-232 + 1 ring chain of 104; top 12 x 242-243 + 1 of 153 | `make size-report`, run 043; `scripts/scan_shift_sim` passes all 181 chains in the same run |
-| size | about 175,000 placed instances | 198,647 (8 x 21,040 tile + 30,327 top, taps included, fill aside) | same |
-| coverage | 90 % of lines and branches | tile 99.0 / 98.3 %, top 99.5 / 99.3 % | run 043 |
-| mutants | 85 % of 30, 70 % of 20 control | top 30 of 30, 19 of 20; tile 30 of 30, 20 of 20 | run 043 (tests of runs 019 and 027) |
+| scan chains | at most 250 flops, balanced | tile 20 x 231-232 + 1 ring chain of 104; top 12 x 242-243 + 1 of 153 | `make size-report`, run 048; `scripts/scan_shift_sim` passes all 181 chains of the final databases in the same run |
+| size | about 175,000 placed instances | 198,464 (8 x 21,040 tile + 30,144 top, taps included, fill aside) | same |
+| coverage | 90 % of lines and branches | tile 99.0 / 98.3 %, top 99.5 / 99.3 % | run 048 |
+| mutants | 85 % of 30, 70 % of 20 control | top 30 of 30, 19 of 20; tile 30 of 30, 20 of 20 | run 048 (tests of runs 019 and 027) |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst) with a record of each run that
 decided something. At the top, one mutant survives the bench: it loads a
