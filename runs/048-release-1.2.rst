@@ -141,9 +141,12 @@ Own checks
   included, fill aside), 113.4 % of the planned 175,000; SLVT 10.1 % of
   cells; top chains 12 x 242-243 + 1 of 153, tile chains 20 x 231-232 + 1
   of 104.
-- ``make handoff`` was started after the run; it rebuilds the stand-alone
-  SDCs of each level, mode and corner (the tile's final database was written
-  again in this run) and had not ended when this record was written.
+- ``make handoff`` in the same tree then built the hand-off set of both
+  levels in ``build/handoff`` in about 20 minutes, most of it for the
+  stand-alone SDCs of each level, mode and corner (the tile's final database
+  was written again in this run): all 12 level, mode and corner sets hold
+  the source SDC's slack at every endpoint within 0.05 ps on the database
+  and on the netlist.
 
 What failed or went unchecked
 -----------------------------

@@ -40,7 +40,7 @@ release 1.0's. ECO 1's patches and stage stay in `eco/eco1/` and
 changes to the frozen RTL; runs 046 to 048 (`runs/046-release-1.2.rst`,
 `runs/047-release-1.2.rst`, `runs/048-release-1.2.rst`) record their reason,
 tests and layouts. Run 048 is `make signoff SIGNOFF_FLAGS=--release` with
-the files of commit c4278a4; it reused the
+the files of commit c4278a4, followed by `make handoff`; it reused the
 stages of the tree of run 047 whose inputs were unchanged, its top flow ran
 again by `make top` after a restart, and its last two phases ran as the
 same make targets outside `scripts/signoff_all.sh` (the record says how).
@@ -57,13 +57,13 @@ same make targets outside `scripts/signoff_all.sh` (the record says how).
   func and shift, clock report, scan shift simulation of the final
   databases of both levels (181 top chains with the final tile), four-state
   reset simulations, formal proof, size report and IR per tile instance
-  pass. `make handoff` was started after the run and had not ended when
-  this was written (run 048's record).
+  pass. `make handoff` then built the hand-off set in `build/handoff`,
+  its stand-alone SDCs holding the source SDC's slack at every endpoint.
 - Open: nothing in `signoff/pending`. The top's setup margin is thin
   (+3.5 ps at SS func, the synchronized reset across the L), as are flat
   timing's (+3.5 ps of setup, +1.3 ps of hold), and the size is 13.4 % above
   the planned 175,000 instances (below).
-- `.ci/run` passed 10 of 10 on a clean clone of c4278a4 (CI builds the
+- `.ci/run` passed 10 of 10 on clean clones of c4278a4 and 39ac617 (CI builds the
   top's floorplan on an abstract of the tile's floorplan and checks its
   tiles, channels, crook, pins, supplies and taps).
 
