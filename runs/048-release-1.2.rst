@@ -90,6 +90,8 @@ Sign-off figures
 
 Tile, with the release bars: ``SIGNOFF PASS tsu_tile: 28 passed``, record 21
 of 21; setup +9.8 ps at SS, hold +0.9 ps at FF, IR 0.44 %, as in release 1.0.
+Its routed DEFs equal release 1.0's (digests without date lines:
+``5_2_route.def`` 4157ee261c935354, ``6_final.def`` a2d8d9fa5bae766e).
 
 Top, with the release bars: ``SIGNOFF PASS tsu_top: 30 passed; not
 applicable: frozen, antenna, rebuilt, faults``. Crossings 10 of 10: the
