@@ -481,3 +481,14 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
      - 0 (top post-route route)
      - 3,169.4 (top)
      - flat timing, clock report, scan shift, IR per tile instance (2.212 %) pass; 198,464 instances; see the record
+   * - 049
+     - tsu_tile, tsu_top
+     - f9ab57f
+     - release 1.2 rebuilt by one make signoff with the release bars from an empty build on a new machine: tile SIGNOFF PASS, 27 passed; top SIGNOFF PASS, 29 passed (lock not applicable in the clone)
+     - +9.8 (tile sign-off); +3.5 (top sign-off, SS func)
+     - 0
+     - +0.9 (tile sign-off, FF); +8.1 (top sign-off, FF)
+     - 0
+     - 0 (top post-route route)
+     - 3,169.4 (top)
+     - run 048's figures; tile DEFs identical; ir-tiles failed on a missing xvfb-run and passed after its install (2.212 %); see the record

@@ -44,6 +44,13 @@ the files of commit c4278a4, followed by `make handoff`; it reused the
 stages of the tree of run 047 whose inputs were unchanged, its top flow ran
 again by `make top` after a restart, and its last two phases ran as the
 same make targets outside `scripts/signoff_all.sh` (the record says how).
+Run 049 (`runs/049-reproduction.rst`) then ran `make signoff
+SIGNOFF_FLAGS=--release` in one invocation from an empty `build/`, in a
+clean clone of f9ab57f on a machine that had not built the design: every
+figure below came out as in run 048 and the tile's routed DEFs are
+identical; its IR-per-tile step failed on a missing `xvfb-run` and passed
+when run again after its install (12 of 13 steps in the invocation, the
+13th after it), and `make handoff` then built the hand-off set.
 
 - Tile: **SIGNOFF PASS** with the release bars (28 passed, record 21 of 21;
   setup +9.8 ps at SS, hold +0.9 ps at FF, IR 0.44 %); its routed DEFs
@@ -63,7 +70,7 @@ same make targets outside `scripts/signoff_all.sh` (the record says how).
   (+3.5 ps at SS func, the synchronized reset across the L), as are flat
   timing's (+3.5 ps of setup, +1.3 ps of hold), and the size is 13.4 % above
   the planned 175,000 instances (below).
-- `.ci/run` passed 10 of 10 on clean clones of c4278a4 and 39ac617 (CI builds the
+- `.ci/run` passed 10 of 10 on clean clones of c4278a4, 39ac617 and f9ab57f (CI builds the
   top's floorplan on an abstract of the tile's floorplan and checks its
   tiles, channels, crook, pins, supplies and taps).
 
