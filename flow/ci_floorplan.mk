@@ -12,7 +12,7 @@ TOP_TILES := 8
 TOP_MAX_CHANNEL := 12
 TOP_TILE_GRID := 8.64 0.192
 
-.PHONY: ci-floorplan-top ci-placed-top check-floorplan-top
+.PHONY: ci-floorplan-top ci-placed-top check-floorplan-top ci-image
 
 # The routed tile's views come hours into the tile's flow, so CI floorplans the
 # top on an abstract of the tile's floorplan. No later stage of the tile moves
@@ -44,3 +44,7 @@ check-floorplan-top: $(TOP_CHECK_ODB)
 		TILES=$(TOP_TILES) MAX_CHANNEL=$(TOP_MAX_CHANNEL) TILE_GRID='$(TOP_TILE_GRID)' \
 		TILE_CHAINS=$$(( $(TILE_CLK_CHAINS) + $(TILE_RING_CHAINS) )) \
 		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
+
+# a picture of the top's floorplan, drawn without an X server as the IR maps are
+ci-image: $(TOP_CHECK_ODB)
+	env -u DISPLAY scripts/layout_image $(TOP_CHECK_ODB) 1600 $(BUILD)/ci/images/top_floorplan.png $(THREADS)

@@ -9,7 +9,7 @@ rm -rf "$logs"
 mkdir -p "$logs"
 
 function_checks=(ci-function-tile ci-function-top)
-flow_checks=(tile-gpl check-floorplan ci-placed-tile ci-early-tile ci-early-top ci-floorplan-top ci-placed-top check-floorplan-top)
+flow_checks=(tile-gpl check-floorplan ci-placed-tile ci-early-tile ci-early-top ci-floorplan-top ci-placed-top check-floorplan-top ci-image)
 
 run_stream() {
     for target in "$@"; do

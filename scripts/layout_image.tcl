@@ -1,4 +1,4 @@
-# writes a picture of a database; run under xvfb-run with -gui
+# writes a picture of a database; run by scripts/openroad_gui (make layout-image)
 read_db $::env(IMAGE_ODB)
 gui::fit
 set block [ord::get_db_block]
