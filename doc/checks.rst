@@ -579,3 +579,33 @@ A routing layer other than the limits' fails ``routing_layer`` (``make
 check-floorplan-top TOP_MAX_ROUTING_LAYER=M8`` prints ``FAIL routing_layer:
 flow routes to M8, the limits allow M7``), and ``tests/cases/open_supply.tcl``
 on the top's floorplan fails ``supplies``.
+
+Layout pictures
+---------------
+
+``scripts/layout_image ODB WIDTH PNG`` (``make layout-image``, the routed
+top unless ``IMAGE_ODB`` says otherwise) draws a database with
+``scripts/layout_image.tcl`` in OpenROAD's GUI and checks that the file it
+wrote is a PNG of the asked width. The GUI runs on Qt's offscreen platform
+(``scripts/openroad_gui``, which also draws the IR maps of ``scripts/ir_drop``),
+so neither needs an X server or a display. In CI, ``make ci-image`` draws the
+top's floorplan 1600 pixels wide with ``DISPLAY`` unset and ends with
+``LAYOUT IMAGE PASS``.
+
+Failing cases
+~~~~~~~~~~~~~
+
+Each case below ran on the CI floorplan of the top
+(``build/ci/top_floorplan/2_1_floorplan.odb``, commit b69410c) and ended with
+``LAYOUT IMAGE FAIL``. The last two ran a copy of the two scripts, outside
+the repository, with the drawing script's ``save_image`` line changed.
+
+=================================== ===================================================
+Input                               Line printed
+=================================== ===================================================
+a database path that does not exist ``FAIL missing /tmp/cases/none.odb``
+the database's first 100 bytes      ``FAIL the drawing session failed (see .../b.log)``
+                                    (OpenROAD: ``ORD-0054 odb file ... is invalid``)
+``save_image -width 800``           ``FAIL /tmp/cases/c.png is 800 pixels wide, not 1600``
+a JPEG written under the PNG's name ``FAIL /tmp/cases/d.png is not a PNG``
+=================================== ===================================================

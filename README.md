@@ -151,14 +151,16 @@ equivalent to the original when clk rises at least once per ring_clk period
 The project needs the machine's `signoff` command (the project's sign-off), and
 OpenROAD-flow-scripts with OpenROAD, OpenSTA (`sta`), Yosys (with `read_slang`),
 Verilator, Icarus Verilog and KLayout, as installed under `$FLOW_HOME` and on
-the path, and `xvfb-run` for the IR maps and layout pictures. `make model`
+the path, and `make` and `jq` (which `.ci/run` installs where they are
+missing). The IR maps and layout pictures are drawn by OpenROAD's GUI on Qt's
+offscreen platform (`scripts/openroad_gui`), with no X server. `make model`
 needs Rumur (Debian package `rumur`) and is not part of CI.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, run by `.ci/run`: lock, design, bench and coverage at both levels, mutants at the top, the tile through global placement with its floorplan, supply and macro checks, the top's floorplan on an abstract of the tile's floorplan with its floorplan, supply and tile checks, and the early sign-off run of both levels |
+| `make ci` | the landing checks, run by `.ci/run`: lock, design, bench and coverage at both levels, mutants at the top, the tile through global placement with its floorplan, supply and macro checks, the top's floorplan on an abstract of the tile's floorplan with its floorplan, supply and tile checks, the early sign-off run of both levels, and a picture of the top's floorplan drawn without a display |
 | `make tile` | the tile from synthesis to GDS, views and hand-off set |
 | `make top` | the top from synthesis to GDS and its hand-off set, on the tile's views |
 | `make handoff` | after `make signoff`: the hand-off set of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), the routed databases and the IR maps at 1.25 times the virus power (those of `make signoff` unless older than their inputs), in `build/handoff` |
@@ -170,6 +172,7 @@ needs Rumur (Debian package `rumur`) and is not part of CI.
 | `make flat-timing` | flat timing across the hierarchy, SS and FF, func and shift |
 | `make top-clocks` | the tile balance of the routed top at SS, TT and FF |
 | `make ir-tiles` | static IR drop of each tile instance at 1.25 times the virus power, with IR maps |
+| `make layout-image` | a picture of the routed top (`IMAGE_ODB`, `IMAGE_WIDTH` and `IMAGE_PNG` choose another), drawn offscreen and checked to be a PNG of that width |
 | `make size-report` | instances per level and in total, Vt shares and chain lengths |
 | `make model` | the Rumur models of the update protocol |
 | `make handoff-sdc` | stand-alone SDCs of each level, mode and corner, written by `write_sdc` on the routed database and held to the source SDC's slack at every endpoint |
