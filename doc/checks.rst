@@ -242,29 +242,31 @@ database.
 Results
 ~~~~~~~
 
-The figures below come from the release run (run 043): its routed top and
-tile and the activity files that both levels' sign-off runs of the same run
-wrote, in 267 s on 4 threads (``make ir-tiles`` as a step of ``make
-signoff``). Every pin of both levels carried the workload's activity (67,984
-of the tile, 74,731 of the top's own cells). The tile drew 12.76 mW at 1.0
-times and the top's own cells 11.11 mW. The tile's own worst drop was
-3.77 mV on VDD and 3.84 mV on VSS. Every row passed.
+The figures below come from run 050 (release 1.2's layout, rebuilt from an
+empty build by ``make signoff SIGNOFF_FLAGS=--release`` at commit b69410c):
+its routed top and tile and the activity files that both levels' sign-off
+runs of the same run wrote, in 365 s on 4 threads (``make ir-tiles`` as a
+step of ``make signoff``). Every pin of both levels carried the workload's
+activity (67,984 of the tile, 74,389 of the top's own cells). The tile drew
+12.76 mW at 1.0 times and the top's own cells 11.03 mW. The tile's own
+worst drop was 3.77 mV on VDD and 3.84 mV on VSS. Every row passed.
 
 ========= ======== ======== ======== ======== ======== ========
 Instance  VDD top  VDD sum  VDD sum  VSS top  VSS sum  VSS sum
           (mV)     (mV)     (%)      (mV)     (mV)     (%)
 ========= ======== ======== ======== ======== ======== ========
-u_tile0   5.30     9.07     1.296    11.65    15.49    2.212
-u_tile1   5.53     9.30     1.329    7.89     11.73    1.676
-u_tile2   6.01     9.78     1.397    10.02    13.86    1.980
+u_tile0   5.31     9.08     1.296    11.65    15.49    2.212
+u_tile1   5.53     9.30     1.328    7.89     11.73    1.676
+u_tile2   6.01     9.78     1.397    10.01    13.85    1.978
 u_tile3   5.01     8.78     1.254    8.39     12.23    1.747
-u_tile4   7.89     11.66    1.666    9.01     12.85    1.835
-u_tile5   6.97     10.74    1.535    8.88     12.72    1.817
-u_tile6   8.48     12.25    1.750    6.35     10.19    1.455
-u_tile7   9.11     12.88    1.841    8.08     11.92    1.702
-tsu_top   n/a      9.11     1.301    n/a      11.60    1.657
+u_tile4   7.89     11.66    1.665    9.00     12.84    1.834
+u_tile5   6.97     10.74    1.534    8.87     12.71    1.815
+u_tile6   8.47     12.24    1.749    6.34     10.18    1.455
+u_tile7   9.12     12.89    1.841    8.07     11.91    1.702
+tsu_top   n/a      9.12     1.303    n/a      11.60    1.657
 ========= ======== ======== ======== ======== ======== ========
 
+Run 043 (release 1.0's layout) gave a worst row of 2.212 % (u_tile0, VSS).
 Run 041 (the same top with the post-route stage at 34 ps) gave a worst row
 of 2.214 % (u_tile0, VSS). Run 040 (the same top with the post-route stage before c3e9606) gave a worst row
 of 2.222 % (u_tile0, VSS). Run 035's top with run 036's tile gave a worst row of 2.191 % (u_tile0, VSS).
@@ -274,9 +276,10 @@ row of 2.728 % (u_tile0, VSS).
 The worst node of the top's grid on each rail is a tile's pin node (u_tile7 on
 VDD, u_tile0 on VSS). The tsu_top row gives the worst drop as PDNSim reports
 it, rounded to three digits. The maps below were written by
-``scripts/ir_drop`` on the routed top of run 043 (PDNSim's IR heat map, saved by ``save_image``
-in the grid session under ``xvfb-run``) and are committed as generated. Each
-is drawn at 1.25 times the workload power on its own scale.
+``scripts/ir_drop`` on the routed top of run 050, release 1.2's layout
+(PDNSim's IR heat map, saved by ``save_image`` in the grid session, which
+``scripts/openroad_gui`` draws offscreen), and are committed as generated.
+Each is drawn at 1.25 times the workload power on its own scale.
 
 .. image:: images/ir/top_VDD.png
    :alt: IR drop of the top on VDD, M7

@@ -492,3 +492,14 @@ OCV. Placement figures use ideal clocks. Area is the cell area of
      - 0 (top post-route route)
      - 3,169.4 (top)
      - run 048's figures; tile DEFs identical; ir-tiles failed on a missing xvfb-run and passed after its install (2.212 %); see the record
+   * - 050
+     - tsu_tile, tsu_top
+     - b69410c
+     - release 1.2 rebuilt by one make signoff with the release bars from an empty build on a machine without xvfb-run or an X server, the IR maps drawn offscreen: tile SIGNOFF PASS, 27 passed; top SIGNOFF PASS, 29 passed (lock not applicable in the clone); 13 of 13 steps
+     - +9.8 (tile sign-off); +3.5 (top sign-off, SS func)
+     - 0
+     - +0.9 (tile sign-off, FF); +8.1 (top sign-off, FF)
+     - 0
+     - 0 (top post-route route)
+     - 3,169.4 (top)
+     - run 048's figures; DEFs of both levels identical to run 049's; IR per tile instance 2.212 %; see the record

@@ -14,8 +14,8 @@ resolver and the register-ring entry.
 
 The routed top: the eight tiles on the arm under the M9 straps, the north strip
 with the write-distribution regions, the leg at the east end, and the crook
-(obstructed) above the arm. Picture made by `scripts/layout_image.tcl` from
-the routed top of run 048 (release 1.2, files of commit c4278a4,
+(obstructed) above the arm. Picture made by `make layout-image` from the
+routed top of run 050 (release 1.2's layout, files of commit b69410c,
 `build/flow_top/6_final.odb`).
 
 ## Status
@@ -26,7 +26,7 @@ at their own commits.
 
 | release | commit | what it is | how to build | figures from |
 |---|---|---|---|---|
-| 1.2 | c4278a4 | a new layout of both levels: ECO 1's rules in the RTL, and `upd_ready` falling with the synchronized core reset | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff` | run 048 |
+| 1.2 | c4278a4 | a new layout of both levels: ECO 1's rules in the RTL, and `upd_ready` falling with the synchronized core reset | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`; at c4278a4 the IR step needs `xvfb-run`, at b69410c and later (same layout, run 050) it needs no X server | run 048 |
 | 1.1 | 227152a | release 1.0 with ECO 1 on the routed top (error bit 4 counted, lookup count held while lookups are disabled); tile unchanged | `make eco1 SIGNOFF_FLAGS=--release` at 227152a (builds release 1.0's databases first if needed) | run 045 |
 | 1.0 | b636af9 | the frozen RTL, both levels signed off | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, at b636af9 | run 043 |
 
@@ -44,13 +44,13 @@ the files of commit c4278a4, followed by `make handoff`; it reused the
 stages of the tree of run 047 whose inputs were unchanged, its top flow ran
 again by `make top` after a restart, and its last two phases ran as the
 same make targets outside `scripts/signoff_all.sh` (the record says how).
-Run 049 (`runs/049-reproduction.rst`) then ran `make signoff
+Run 050 (`runs/050-reproduction.rst`) then ran `make signoff
 SIGNOFF_FLAGS=--release` in one invocation from an empty `build/`, in a
-clean clone of f9ab57f on a machine that had not built the design: every
-figure below came out as in run 048 and the tile's routed DEFs are
-identical; its IR-per-tile step failed on a missing `xvfb-run` and passed
-when run again after its install (12 of 13 steps in the invocation, the
-13th after it), and `make handoff` then built the hand-off set.
+clean clone of b69410c (release 1.2's design files, with the IR maps and
+layout pictures drawn offscreen) on a machine without `xvfb-run` or an X
+server: all 13 steps passed, every figure below came out as in run 048, the
+routed DEFs of both levels are identical to run 049's, and `make handoff`
+then built the hand-off set.
 
 - Tile: **SIGNOFF PASS** with the release bars (28 passed, record 21 of 21;
   setup +9.8 ps at SS, hold +0.9 ps at FF, IR 0.44 %); its routed DEFs
@@ -70,9 +70,10 @@ when run again after its install (12 of 13 steps in the invocation, the
   (+3.5 ps at SS func, the synchronized reset across the L), as are flat
   timing's (+3.5 ps of setup, +1.3 ps of hold), and the size is 13.4 % above
   the planned 175,000 instances (below).
-- `.ci/run` passed 10 of 10 on clean clones of c4278a4, 39ac617 and f9ab57f (CI builds the
-  top's floorplan on an abstract of the tile's floorplan and checks its
-  tiles, channels, crook, pins, supplies and taps).
+- `.ci/run` passed 11 of 11 on a clean clone of b69410c (CI builds the
+  top's floorplan on an abstract of the tile's floorplan, checks its
+  tiles, channels, crook, pins, supplies and taps, and draws it without a
+  display).
 
 **Release 1.1** is commit 227152a: release 1.0 with ECO 1 made on its
 routed top (`eco/eco1/` patches, the stage `flow/eco1/apply.tcl`, and
