@@ -70,7 +70,7 @@ then built the hand-off set.
   (+3.5 ps at SS func, the synchronized reset across the L), as are flat
   timing's (+3.5 ps of setup, +1.3 ps of hold), and the size is 13.4 % above
   the planned 175,000 instances (below).
-- `.ci/run` passed 11 of 11 on a clean clone of b69410c (CI builds the
+- `.ci/run` passed 11 of 11 on clean clones of b69410c and d3becf5 (CI builds the
   top's floorplan on an abstract of the tile's floorplan, checks its
   tiles, channels, crook, pins, supplies and taps, and draws it without a
   display).
